@@ -1,0 +1,382 @@
+Rebab-MCA specification
+=======================
+
+``mca`` is a motion-compensated slice accumulator for a gated SWIR camera.
+Each slice (640 x 512 pixels of 12 bits, one range bin) arrives from the sensor and is written into a ring of 32 rows.
+The bin's accumulator (640 x 512 pixels of 16 bits) streams in from the frame-buffer DMA as 16 x 16 tiles, is matched block by block against the slice, and streams back out updated.
+For every accumulator block we find one integer vector, blend the vectors of neighbouring blocks into per-pixel sub-pixel vectors, warp the slice bilinearly and write acc + alpha(w - acc) back.
+The block is flat, in IHP SG13G2, at 115 MHz, with about 30,000 standard cells and ten SRAM macros.
+
+The ports, registers, stream protocols and resets are in the interface document (Rebab-MCA interface).
+This document gives the arithmetic, the schedule and the unit boundaries that the RTL, the reference model and the testbench share.
+
+Geometry and notation
+---------------------
+
+A slice has rows ``r`` = 0..511 and columns ``x`` = 0..639.
+A block is 16 x 16 pixels; block ``(bx, by)`` has ``bx`` = 0..39 and ``by`` = 0..31, and the blocks of one ``by`` form a band.
+Blocks are processed in raster order, so block number ``n = 40 by + bx``.
+Inside a block, pixel ``(i, j)`` is row ``i`` and column ``j``, both 0..15.
+
+``acc(r, x)`` is the 16-bit accumulator pixel and ``s(r, x)`` the 12-bit slice pixel.
+Reads of the slice outside its edges take the nearest edge pixel: ``s(r, x)`` means ``s(clamp(r, 0, 511), clamp(x, 0, 639))`` everywhere below.
+``floor`` rounds toward minus infinity and ``>>`` is an arithmetic shift.
+
+Search
+------
+
+Engines and candidates
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SAD array has ``V`` candidate rows of 16 engines, ``N_ENGINES = 16 V``.
+``V`` is the RTL parameter ``CANDIDATE_ROWS`` (3, 4 or 5; the sizing section gives the chosen value).
+The vertical offsets are ``dy = DY_MIN .. DY_MIN + V - 1`` with ``DY_MIN = -floor(V / 2)``, so ``V = 4`` gives -2..+1.
+The horizontal offsets are ``dx`` = -8..+7.
+Candidate row index ``ky = dy - DY_MIN`` and column index ``kx = dx + 8``.
+
+Each block has a search centre ``(hx, c)``.
+The SAD of candidate ``(dx, dy)`` is
+
+``SAD(dx, dy) = sum over i, j of | acc(16 by + i, 16 bx + j)[15:8] - s(16 by + i + c + dy, 16 bx + j + hx + dx)[11:4] |``
+
+in 16 bits (256 x 255 fits).
+
+Centre
+~~~~~~
+
+Each block's grid is centred on the seed of the block above.
+The first band uses the bin's start vector ``(start_vx, start_vy)`` from the control registers as its seed.
+
+* ``hx = clamp(seed_x, -64, 64)``
+* ``c = max(clamp(seed_y, -8, 8), c_above - 1, floor_R)``
+
+``c_above`` is the centre of the block above (no term in the first band).
+It keeps a block's centre from moving up by more than one row per band, so band after band the rows of a column arrive at least 15 line periods apart (10,800 core cycles at the minimum line period), more than the 10,240 cycles a band takes.
+``floor_R`` is the ring clamp: ``max over k = 1..bx of (c of block bx - k in this band) - R(k)``, with no term for ``bx = 0``.
+``R(k) = floor((14 x 720 - 240 k - 300) / 720)`` allows a window to lie above the window ``k`` blocks to its left by at most ``R(k)`` rows, which keeps the band's top rows resident until its last block has used them.
+
+.. list-table:: Ring clamp R(k)
+   :header-rows: 1
+
+   * - k
+     - 1
+     - 2..4
+     - 5..7
+     - 8..10
+     - 11..13
+     - 14..16
+     - 17..19
+     - 20..22
+     - 23..25
+     - 26..28
+     - 29..31
+     - 32..34
+     - 35..37
+     - 38..39
+   * - R(k)
+     - 13
+     - 12
+     - 11
+     - 10
+     - 9
+     - 8
+     - 7
+     - 6
+     - 5
+     - 4
+     - 3
+     - 2
+     - 1
+     - 0
+
+Windows that slope down to the right are not limited.
+Upward slope is limited to about one row across the band, which bounds the camera roll that the search follows in that direction.
+
+Minimum and tie rule
+~~~~~~~~~~~~~~~~~~~~
+
+Each candidate gets the key ``{SAD[15:0], dist[3:0], ky, kx[3:0]}`` with ``dist = |dx| + |dy|``, and the candidate with the smallest key (unsigned) wins.
+Ties in SAD therefore go to the candidate nearest the centre, then to the top row, then to the left column.
+The centre candidate ``(0, 0)`` is kept unless ``SAD(centre) - SAD(winner) > THRESHOLD`` (register, 16 bits).
+Without this, the dark blocks of an empty bin would walk the vectors to a corner of the grid.
+
+The block's vector is ``(vx, vy) = (hx + dx, c + dy)`` of the chosen candidate.
+The seed that the block below uses is ``(clamp(vx, -64, 64), vy)``.
+
+Two cases replace the search result.
+A block with an overrun (see Ring) takes its centre ``(hx, c)`` as its vector and seed.
+In a slice whose bin had its INIT bit set, every block takes the bin's start vector (clamped as a centre) as centre, vector and seed.
+
+Warp
+----
+
+Per-pixel vectors
+~~~~~~~~~~~~~~~~~
+
+The blend is anchored on the block's own vector so that the right half of a block always uses it.
+For each component, with ``d = clamp(v_own - v_left, -15, 15)`` and positions in 1/32 pixel,
+
+``V32(j) = 32 v_own - d x (32 - min(2 j + 17, 32))``
+
+so columns ``j`` = 8..15 use ``v_own`` exactly and column 0 is ``15/32`` of the way toward ``v_left``.
+``v_left`` is the vector of the block to the left in the same band; the first block of a band uses its own vector.
+The clamp on ``d`` keeps a tap row within 7 ring words per block row.
+The same ``V32(j)`` applies to all 16 rows of the block.
+
+The vertical position is clamped into the block's own candidate range, ``V32y(j) = clamp(V32y(j), 32 (c + DY_MIN), 32 (c + DY_MIN + V - 1))``, so the warp reads only rows of its own search window.
+
+Interpolation
+~~~~~~~~~~~~~
+
+For pixel ``(i, j)``, ``X = 32 (16 bx + j) + V32x(j)`` and ``Y = 32 (16 by + i) + V32y(j)``.
+``x0 = X >> 5``, ``fx = X & 31``, ``y0 = Y >> 5``, ``fy = Y & 31``.
+With ``p00 = s(y0, x0)``, ``p01 = s(y0, x0 + 1)``, ``p10 = s(y0 + 1, x0)``, ``p11 = s(y0 + 1, x0 + 1)``:
+
+* ``top = p00 (32 - fx) + p01 fx``
+* ``bottom = p10 (32 - fx) + p11 fx``
+* ``w = (top (32 - fy) + bottom fy + 512) >> 10``
+
+``w`` is 12 bits.
+Where ``fy = 0`` the lower taps have weight zero, and the RTL reads row ``y0`` for them so that it never leaves the window.
+
+Accumulate
+----------
+
+``w16 = w << 4`` and ``acc' = acc + ((alpha (w16 - acc) + 128) >> 8)``, with ``alpha`` the 8-bit weight of the slice's bin.
+The result always lies between ``acc`` and ``w16``, so it needs no saturation.
+A block with an overrun is written back unchanged (``alpha`` taken as 0).
+In a slice whose bin had its INIT bit set, ``acc' = w16``.
+
+Ring
+----
+
+Eight RM_IHPSG13_1P_512x64 macros hold 32 rows of the slice.
+The ring writer counts rows in a 12-bit global row number ``g`` that starts each slice at the next multiple of 32, so slice row ``r`` is ``g = g0 + r`` and ``g mod 32 = r mod 32``.
+Row ``g`` lives in macro ``g mod 8``, at word address ``128 ((g mod 32) div 8) + x div 5``, with pixel ``x mod 5 = k`` in bits ``[12k + 11 : 12k]`` and bits 63:60 written as zero.
+One row is exactly 128 words and the ring exactly 32 rows.
+
+The writer packs five pixels per word and writes one word every five core cycles while a line streams.
+It publishes its position: the global row being written and the number of its words written so far.
+
+Each macro takes one access per cycle.
+The warp has first priority, so its latency is fixed; the sensor write is second, behind the sensor FIFO; search reads are third.
+A read of row ``g`` is an overrun once the writer has started row ``g + 32`` or a later one, because row ``g + 32`` shares its storage.
+
+Overrun
+~~~~~~~
+
+A block has an overrun when any of its search reads is an overrun, when a window row was not in the search feed when the engines needed it, or when the writer has started row ``g(T) + 31`` or a later one at the start of the block's warp, where ``T`` is the block's top window row.
+The last test is one row early on purpose, so that the decision is made before the first accumulated pixel is written.
+An overrun sets the sticky OVERRUN status bit, the block is written back unchanged, and the block below takes its centre as seed.
+
+Block schedule
+--------------
+
+Frame
+~~~~~
+
+A free-running counter divides time into four-cycle frames from the end of core reset.
+Every block starts on a frame boundary, and 256 is a multiple of four, so back-to-back blocks keep the frame phase and the tile ports keep one schedule.
+
+Start rule
+~~~~~~~~~~
+
+Block ``n`` starts in cycle ``S(n)`` when all of the following hold:
+
+* ``S(n) >= S(n - 1) + 256`` and ``S(n)`` is a frame boundary.
+* Its tile is complete in the tile buffer.
+* The writer has reached the block's bottom window row ``B = min(16 by + c + DY_MIN + V + 14, 511)`` far enough: it is on a later row, or on row ``B`` with at least ``max(0, word(x_max) - 40)`` words written, where ``x_max = min(16 bx + hx + 22, 639)`` and ``word(x) = x div 5``.
+
+The search feed reads window row ``w`` no earlier than cycle ``S + 16 (w - 2)``, so it reads the bottom row at least ``16 (12 + V)`` cycles after the start (240 or more), and the writer fills 40 words in 200 cycles while a line streams, so the bottom row is complete when it is read.
+Every block waits for its own bottom row, so windows that slope down cost nothing unless they drop faster than a third of a row per block.
+
+Search timing
+~~~~~~~~~~~~~
+
+The window has ``15 + V`` rows.
+Window row ``w`` is slice row ``16 by + c + DY_MIN + w``, with columns ``16 bx + hx - 8 + t`` for ``t`` = 0..30, converted to 8-bit samples ``s[11:4]``.
+
+Candidate rows run staggered by one block row: candidate row ``ky`` processes block row ``i`` while window row ``w = i + ky`` is on the search chain, so all candidate rows share one chain.
+In cycle ``S + 16 w + j`` the chain presents samples ``t = j .. j + 15`` of window row ``w`` to engine columns ``kx`` = 0..15, and candidate row ``ky`` takes the current-block sample of pixel ``(w - ky, j)``.
+The current-block sample stream comes from the tile buffer at ``S + 16 i + j``, and candidate row ``ky`` sees it delayed by ``16 ky`` cycles.
+
+Candidate row ``ky`` takes its last sample in cycle ``S + 255 + 16 ky``.
+The last candidate sample enters the engines in cycle ``t0 = S + 255 + 16 (V - 1)`` (``S + 303`` for ``V = 4``), and the search result is valid in cycle ``t0 + 4``.
+The next block's window rows start in cycle ``S + 256`` while the last ``V - 1`` rows of this block are still on the chain, so the chain is built twice and the two copies alternate by block.
+
+Warp and accumulate timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The warp starts ``d`` cycles after the search result and delivers ``w`` for pixel ``(i, j)`` in cycle ``A + 16 i + j``, with ``A = t0 + 4 + d + WARP_LATENCY``.
+``WARP_LATENCY`` is fixed by the warp unit and is at most 12.
+The accumulator delivers ``acc'`` two cycles after ``w``.
+Its four pixels of columns ``4k .. 4k + 3`` form one word in each tile macro and are written in the next frame slot of the accumulate write.
+
+The latency is counted from the cycle ``t0`` in which the last candidate sample enters the engines to the cycle in which the tile word that holds pixel (0, 0) is written.
+It is exactly 21 cycles, against the limit of 24.
+``d`` is chosen so that ``d + WARP_LATENCY = 12``, which puts ``A`` at frame phase 3 and the first write at ``A + 5``.
+
+.. list-table:: Latency
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - last sample to search result (SAD add, minimum, decision)
+     - 4
+   * - alignment and warp (blend, ring read, taps, interpolation)
+     - 12
+   * - accumulate
+     - 2
+   * - pixels 1 to 3 of the first word
+     - 3
+   * - total
+     - 21
+
+Tile buffer
+-----------
+
+Two RM_IHPSG13_2P_256x32 macros, split by column, hold four tiles.
+Macro 0 holds columns with ``(x div 2)`` even and macro 1 the others, two 16-bit pixels a word (the even column in bits 15:0).
+Tile ``t`` is at address ``64 t + 4 i + j div 4``.
+A DMA beat of four pixels is one word in each macro.
+
+Block ``n`` uses tile slot ``n mod 4``.
+A slot is fetched, searched, accumulated, written back, and then free for block ``n + 4``.
+
+Port schedule
+~~~~~~~~~~~~~
+
+Port A takes the writes and port B the reads, on the four-cycle frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Port A
+     - Port B
+   * - 0
+     - accumulate write
+     - search read
+   * - 1
+     - fetch write
+     - accumulate read
+   * - 2
+     - fetch write
+     - write-back read
+   * - 3
+     - fetch write
+     - write-back read
+
+Per macro and per 256 cycles there are 64 fetch writes, 64 search reads, 64 accumulate reads, 64 accumulate writes and 64 write-back reads.
+The fetch has three slots a frame and the write-back two, so either stream can catch up after a stall.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+The macros have no conflict handling, so these rules hold, and the testbench asserts them from the outside by their effects:
+
+* A tile is searched only after its fetch is complete.
+* The write-back reads word ``w`` only after the accumulator wrote it in an earlier cycle.
+* The fetch writes word ``w`` of a slot only after the write-back of the slot's previous block read it in an earlier cycle.
+
+No read and write meet on one address in one cycle.
+
+Slices
+------
+
+A slice starts with the sensor's slice marker.
+Bins 10 to 15 are ignored with the BIN_IGNORED status bit, and so is every slice while CTRL.ENABLE is 0.
+At the start of a processed slice the block copies the bin's alpha, start vector and INIT bit, and clears the INIT bit, so a register write during the slice does not split it.
+The DMA is sent a start command, the 1,280 tiles are fetched and written back in raster block order, and an end command with the tile count follows the last write-back beat.
+
+Every band carries its own bin and settings, so the last band of one slice can run while the next slice's first rows arrive.
+
+A slice that ends early (a slice marker before row 511 is complete, or a sensor reset in mid-slice) is truncated.
+The blocks already started finish, no further tiles are fetched, the tiles already fetched for later blocks are dropped, the end command carries the number of tiles written back, and the TRUNCATED status bit is set.
+
+Sensor timing
+-------------
+
+The design needs a line period of at least 720 core cycles (360 sensor clocks, of which 320 carry pixel pairs on consecutive clocks) and at least 8 blank line periods between the last line of a slice and the first line of the next.
+Ten bins at 30 frames/s need 300 slices/s, which is a line period of at most 737 cycles with 520 line periods a slice.
+
+The top row of a band must stay in the ring until the band's last block has used it.
+At the minimum line period the band's first block starts when the writer reaches its bottom row, the band's last block has used its top row about 10,330 cycles later, and the row that replaces the top row reaches that block's columns about 10,630 cycles later, which leaves about 300 cycles.
+The reference model measures this margin for every run's stimulus and reports the smallest value.
+
+Throughput
+----------
+
+Inside a band a block starts every 256 cycles, one pixel per cycle, while the DMA keeps up.
+Between bands the pipeline waits for the sensor's rows, about 16 L - 10,240 cycles (1,280 at L = 720), and no line period that the ring allows removes that wait.
+A run of 160 blocks at L = 720 therefore takes about 44,800 cycles, 0.91 pixel per cycle over the whole run.
+Exit criterion 3 (one pixel per cycle over 160 blocks) is read as the mean interval between consecutive blocks inside the bands, measured on the write-back stream, at most 256 cycles; the whole-run cycles per block and the slice rate are printed beside it.
+
+Unit boundaries
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - sensor front end
+     - ``mca_sensor_frontend``, ``mca_async_fifo``
+     - registers the sensor inputs, writes pixel pairs and markers into a 16-entry asynchronous FIFO with Gray pointers
+   * - ring writer
+     - ``mca_ring_writer``
+     - packs five pixels a word, counts rows and slices, publishes its position
+   * - ring
+     - ``mca_ring_arbiter``, ``mca_ring_macro``
+     - eight macros with their wrappers, one access per macro per cycle by priority
+   * - search
+     - ``mca_search_feed``, ``mca_sad_array``, ``mca_sad_engine``, ``mca_min_tree``
+     - window reads, search chains, engines, minimum and decision
+   * - warp
+     - ``mca_warp``, ``mca_warp_interp``
+     - per-pixel vectors, ring reads, bilinear interpolation
+   * - accumulate
+     - ``mca_accumulator``
+     - acc + alpha(w - acc)
+   * - tile buffer
+     - ``mca_tile_buffer``, ``mca_tile_macro``
+     - the two tile macros on the fixed port schedule
+   * - DMA
+     - ``mca_dma_fetch``, ``mca_dma_writeback``
+     - skid buffers, registered valid and ready, commands
+   * - control
+     - ``mca_control``
+     - AXI4-Lite slave, registers, interrupt
+   * - sequencer
+     - ``mca_sequencer``
+     - slices, bands, centres and clamps, block start, tile rotation, overrun and truncation
+   * - wrappers
+     - ``mca_sync2``, ``mca_reset_sync``, ``mca_clock_gate``
+     - synchronizers and the clock gate cell
+
+Unit ports
+~~~~~~~~~~
+
+The top ``mca`` instantiates ``u_core_reset``, ``u_ctrl_reset`` and ``u_sensor_reset`` (``mca_reset_sync``), ``u_frontend``, ``u_ring``, ``u_search``, ``u_warp``, ``u_accumulator``, ``u_tile``, ``u_fetch``, ``u_writeback``, ``u_control`` and ``u_sequencer``.
+The ring macros are ``u_ring.g_macro[m].u_ram.u_macro`` (``m`` = 0..7, wrapper ``mca_ring_macro``) and the tile macros ``u_tile.g_macro[t].u_ram.u_macro`` (``t`` = 0..1, wrapper ``mca_tile_macro``).
+The wrappers tie the BIST inputs off, ``A_DLY`` and ``B_DLY`` to 1 and the bit masks high, since every write is a whole word.
+``clk`` and ``rst_n`` below are ``core_clk`` and the synchronized core reset.
+
+``mca_sensor_frontend`` takes ``sensor_clk`` with the synchronized sensor reset, ``core_clk`` with the synchronized core reset, ``scan_mode`` and the six sensor ports.
+On ``core_clk`` it gives ``fifo_valid`` and ``fifo_data[29:0]`` = {bin[3:0], slice_start, line_start, pixel1[11:0], pixel0[11:0]}, takes ``fifo_pop`` (the head entry leaves in a cycle where ``fifo_valid`` is high), and pulses ``sensor_reset_event`` for one cycle when either reset has cleared the FIFO while the core runs.
+It holds the 16-entry asynchronous FIFO ``mca_async_fifo``.
+
+``mca_ring`` takes ``fifo_valid``, ``fifo_data`` and ``sensor_reset_event`` and gives ``fifo_pop``.
+It publishes ``wr_row[11:0]`` (global row being written, or the row last written between lines) and ``wr_words[7:0]`` (words of that row written, 0..128), and pulses ``slice_event`` with ``slice_bin[3:0]``, ``slice_g0[11:0]`` and ``slice_early`` (the slice before had fewer than 512 rows) when row 0 of a slice starts.
+The warp port is ``warp_read[7:0]`` with ``warp_addr[71:0]`` (9 bits per macro, macro ``m`` at ``[9m + 8 : 9m]``) and is always served.
+The search port is ``search_read[7:0]`` with ``search_addr[71:0]`` and gives ``search_grant[7:0]`` in the same cycle.
+``ring_data[511:0]`` holds each macro's capture register: a read requested in cycle ``a`` is there in cycle ``a + 2`` and can be replaced from cycle ``a + 3``.
+
+``mca_search`` samples ``block_bx[5:0]``, ``block_by[4:0]``, ``block_hx`` (signed 8 bits), ``block_c`` (signed 5 bits), ``block_g0[11:0]`` and ``threshold[15:0]`` at ``block_start`` (a pulse in cycle ``S``).
+It takes ``cur_sample[7:0]``, the sample of pixel ``(t div 16, t mod 16)`` in cycle ``S + t``, the writer position, the ring search port and ``ring_data``.
+In cycle ``t0 + 4`` it pulses ``result_valid`` with ``result_dx`` (signed 5 bits), ``result_dy`` (signed 3 bits), ``result_sad[15:0]``, ``result_centre`` (the centre was kept by the threshold rule) and ``result_overrun``.
+
+``mca_warp`` samples ``warp_bx``, ``warp_by``, ``warp_vx`` (signed 8 bits), ``warp_vy`` (signed 5 bits), ``warp_left_vx``, ``warp_left_vy``, ``warp_c`` and ``warp_g0`` at ``warp_start`` (a pulse in cycle ``W``), drives the ring warp port, and gives ``warp_valid`` with ``warp_pixel[11:0]`` for pixel ``(i, j)`` in cycle ``W + WARP_LATENCY + 16 i + j``.
+
+``mca_accumulator`` takes ``warp_valid``, ``warp_pixel``, ``acc_pixel[15:0]`` (aligned with ``warp_pixel`` by the tile buffer), ``alpha[7:0]``, ``init`` and ``overrun``, and gives ``acc_valid`` with ``acc_result[15:0]`` two cycles after ``warp_valid``.
