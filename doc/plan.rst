@@ -160,13 +160,15 @@ It publishes its position: the global row being written and the number of its wo
 
 Each macro takes one access per cycle.
 The warp has first priority, so its latency is fixed; the sensor write is second, behind the sensor FIFO; search reads are third.
-A read of row ``g`` is an overrun once the writer has started row ``g + 32`` or a later one, because row ``g + 32`` shares its storage.
+Row ``g + 32`` shares the storage of row ``g`` and is written left to right, so a read of word ``q`` of row ``g`` is an overrun once the writer has written word ``q`` of row ``g + 32``: the writer is past row ``g + 32`` (a 12-bit modular difference ``wr_row - g`` above 32), or on row ``g + 32`` with more than ``q`` words written.
 
 Overrun
 ~~~~~~~
 
-A block has an overrun when any of its search reads is an overrun, when a window row was not in the search feed when the engines needed it, or when the writer has started row ``g(T) + 31`` or a later one at the start of the block's warp, where ``T`` is the block's top window row.
-The last test is one row early on purpose, so that the decision is made before the first accumulated pixel is written.
+A block has an overrun when any of its search reads is an overrun, when a window row was not in the search feed when the engines needed it, or when the warp's reads of the top window row could be overruns.
+The last test is made at the start of the block's warp, before the first accumulated pixel is written.
+With ``T`` the top window row clamped to the slice and ``q_lo = max(0, 16 bx + hx - 16) div 5`` the leftmost word that the warp can read there, the block has an overrun when the writer is past row ``g(T) + 32``, or on row ``g(T) + 32`` with ``q_lo - 4`` or more words written.
+The margin of four words covers the writer's progress while the warp reads the top row, in the first block row; the warp's lower rows are replaced at least one line period later.
 An overrun sets the sticky OVERRUN status bit, the block is written back unchanged, and the block below takes its centre as seed.
 
 Block schedule
@@ -374,6 +376,7 @@ The search port is ``search_read[7:0]`` with ``search_addr[71:0]`` and gives ``s
 ``ring_data[511:0]`` holds each macro's capture register: a read requested in cycle ``a`` is there in cycle ``a + 2`` and can be replaced from cycle ``a + 3``.
 
 ``mca_search`` samples ``block_bx[5:0]``, ``block_by[4:0]``, ``block_hx`` (signed 8 bits), ``block_c`` (signed 5 bits), ``block_g0[11:0]`` and ``threshold[15:0]`` at ``block_start`` (a pulse in cycle ``S``).
+The sequencer holds these inputs at the next block's values from at least 64 cycles before ``block_start``, because the search feed reads window rows 0 and 1 before ``S``; ``block_next`` is high while they describe a block that has not started yet.
 It takes ``cur_sample[7:0]``, the sample of pixel ``(t div 16, t mod 16)`` in cycle ``S + t``, the writer position, the ring search port and ``ring_data``.
 In cycle ``t0 + 4`` it pulses ``result_valid`` with ``result_dx`` (signed 5 bits), ``result_dy`` (signed 3 bits), ``result_sad[15:0]``, ``result_centre`` (the centre was kept by the threshold rule) and ``result_overrun``.
 
