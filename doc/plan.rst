@@ -167,7 +167,7 @@ Overrun
 
 A block has an overrun when any of its search reads is an overrun, when a window row was not in the search feed when the engines needed it, or when the warp's reads of the top window row could be overruns.
 The last test is made at the start of the block's warp, before the first accumulated pixel is written.
-With ``T`` the top window row clamped to the slice and ``q_lo = max(0, 16 bx + hx - 16) div 5`` the leftmost word that the warp can read there, the block has an overrun when the writer is past row ``g(T) + 32``, or on row ``g(T) + 32`` with ``q_lo - 4`` or more words written.
+With ``T`` the top window row clamped to the slice and ``q_lo = min(127, max(0, 16 bx + hx - 16) div 5)`` the leftmost word that the warp can read there, the block has an overrun when the writer is past row ``g(T) + 32``, or on row ``g(T) + 32`` with ``q_lo - 4`` or more words written, or, where ``q_lo < 4``, on row ``g(T) + 31`` with all 128 words written (the next line can start at once).
 The margin of four words covers the writer's progress while the warp reads the top row, in the first block row; the warp's lower rows are replaced at least one line period later.
 An overrun sets the sticky OVERRUN status bit, the block is written back unchanged, and the block below takes its centre as seed.
 

@@ -1,0 +1,238 @@
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+
+import mca_model as model  # noqa: E402
+import residency  # noqa: E402
+from gen_cases import texture  # noqa: E402
+
+
+def grid(fill=1000, **entries):
+    """SAD grid [ky, kx] for V = 4 with entries named like m1_p2 for dx = -1, dy = +2."""
+    sads = np.full((4, 16), fill)
+    for name, value in entries.items():
+        dx, dy = (int(part[1:]) * (-1 if part[0] == "m" else 1) for part in name.split("_"))
+        sads[dy + 2, dx + 8] = value
+    return sads
+
+
+# MINIMUM AND TIE RULE
+
+def test_equal_sads_keep_the_centre():
+    assert model.choose(grid(500), threshold=0) == (0, 0, 500, True)
+
+
+def test_tie_goes_to_the_nearest_then_top_then_left():
+    near_beats_top = grid(p0_m2=10, m1_p0=10)
+    assert model.choose(near_beats_top, threshold=0)[:2] == (-1, 0)
+    top_beats_left = grid(p1_p0=10, p0_m1=10, m1_p0=10)
+    assert model.choose(top_beats_left, threshold=0)[:2] == (0, -1)
+    left_beats_right = grid(p3_p1=10, m3_p1=10)
+    assert model.choose(left_beats_right, threshold=0)[:2] == (-3, 1)
+
+
+def test_threshold_rule():
+    lead_of_64 = grid(p0_p0=1000, p5_m2=936)
+    assert model.choose(lead_of_64, threshold=64) == (0, 0, 1000, True)
+    lead_of_65 = grid(p0_p0=1000, p5_m2=935)
+    assert model.choose(lead_of_65, threshold=64) == (5, -2, 935, False)
+
+
+# CENTRE
+
+def test_ring_clamp_table():
+    table = {1: 13, 2: 12, 4: 12, 5: 11, 7: 11, 8: 10, 10: 10, 11: 9, 13: 9, 14: 8, 16: 8, 17: 7,
+             19: 7, 20: 6, 22: 6, 23: 5, 25: 5, 26: 4, 28: 4, 29: 3, 31: 3, 32: 2, 34: 2, 35: 1,
+             37: 1, 38: 0, 39: 0}
+    assert {k: model.ring_clamp(k) for k in table} == table
+
+
+def test_centre_clamps():
+    assert model.centre(80, -12) == (64, -8)
+    assert model.centre(-3, -8, c_above=3) == (-3, 2)
+    assert model.centre(0, -8, left_centres=[6]) == (0, -7)
+    assert model.centre(0, -8, left_centres=[8] + [-8] * 38) == (0, 8)
+
+
+# WARP
+
+def test_blend_clamps_the_difference():
+    positions = model.blend(40, 0)
+    assert positions[0] == 32 * 40 - 15 * 15
+    assert positions[7] == 32 * 40 - 15
+    assert positions[8] == 32 * 40
+    assert positions[15] == 32 * 40
+
+
+def test_interpolation_rounds_half_up_at_the_centre():
+    pixels = np.zeros((model.ROWS, model.COLUMNS), dtype=np.int64)
+    pixels[11, 21] = 2
+    pixels[11, 31] = 1
+    pixels[20:22, 40:42] = [[100, 101], [102, 104]]
+    x = np.array([32 * 20 + 16, 32 * 30 + 16, 32 * 40 + 16])
+    y = np.array([[32 * 10 + 16, 32 * 10 + 16, 32 * 20 + 16]])
+    assert model.interpolate(pixels, x, y).tolist() == [[1, 0, 102]]
+
+
+# ACCUMULATE
+
+def test_accumulate():
+    assert model.accumulate(1000, 10, alpha=0) == 1000
+    assert model.accumulate(15, 1, alpha=128) == 16
+    assert model.accumulate(17, 1, alpha=128) == 17
+    assert model.accumulate(0, 4095, alpha=255) == 65264
+    assert model.accumulate(65535, 0, alpha=255) == 256
+    assert model.accumulate(1000, 10, alpha=255, init=True) == 160
+    assert model.accumulate(1000, 10, alpha=255, overrun=True) == 1000
+
+
+# VECTORIZED AGAINST PLAIN LOOPS
+
+@pytest.mark.parametrize("bx, by, hx, c, vx, vy, left_vx, left_vy", [
+    (0, 0, -3, -2, -5, -4, -5, -4),
+    (39, 31, 64, 8, 71, 9, 40, -3),
+    (17, 9, 5, -1, -3, 0, 20, -2),
+    (5, 3, 0, -1, 2, 0, 7, 5),
+    (6, 3, 0, 2, 2, 0, 7, -6),
+])
+def test_band_functions_match_loops(bx, by, hx, c, vx, vy, left_vx, left_vy):
+    rng = np.random.default_rng(bx + by)
+    pixels = rng.integers(0, 4096, (model.ROWS, model.COLUMNS))
+    acc = rng.integers(0, 65536, (16, 16))
+
+    def s(row, column):
+        return int(pixels[min(max(row, 0), 511), min(max(column, 0), 639)])
+
+    sads = model.sad_grid(acc, pixels, bx, by, hx, c)[0]
+    for dy in range(-2, 2):
+        for dx in range(-8, 8):
+            total = sum(abs((int(acc[i, j]) >> 8) - (s(16 * by + i + c + dy, 16 * bx + j + hx + dx) >> 4))
+                        for i in range(16) for j in range(16))
+            assert sads[dy + 2, dx + 8] == total
+
+    x, y = model.warp_positions(bx, by, vx, vy, left_vx, left_vy, c)
+    warped = model.interpolate(pixels, x, y)[0]
+    for i in range(16):
+        for j in range(16):
+            weight = 32 - min(2 * j + 17, 32)
+            px = 32 * vx - max(-15, min(15, vx - left_vx)) * weight
+            py = 32 * vy - max(-15, min(15, vy - left_vy)) * weight
+            py = max(32 * (c - 2), min(32 * (c + 1), py))
+            px += 32 * (16 * bx + j)
+            py += 32 * (16 * by + i)
+            x0, fx, y0, fy = px >> 5, px & 31, py >> 5, py & 31
+            top = s(y0, x0) * (32 - fx) + s(y0, x0 + 1) * fx
+            bottom = s(y0 + 1, x0) * (32 - fx) + s(y0 + 1, x0 + 1) * fx
+            assert warped[i, j] == (top * (32 - fy) + bottom * fy + 512) >> 10
+
+
+# RING TIMING
+
+def test_search_read_test_compares_the_word():
+    # read of word 10 of row 100
+    assert not residency.read_overrun(132, 10, 100, 10)
+    assert residency.read_overrun(132, 11, 100, 10)
+    assert not residency.read_overrun(131, 128, 100, 10)
+    assert residency.read_overrun(133, 0, 100, 10)
+    assert not residency.read_overrun(100, 128, 100, 127)
+    # row numbers wrap at 4096
+    assert not residency.read_overrun(26, 10, 4090, 10)
+    assert residency.read_overrun(26, 11, 4090, 10)
+    assert residency.read_overrun(27, 0, 4090, 10)
+
+
+def test_warp_start_test_allows_four_words_behind():
+    # bx 39, hx 0: q_lo = 608 div 5 = 121, so 117 words on row g(T) + 32 are an overrun
+    assert not residency.warp_overrun(46, 116, 14, 39, 0)
+    assert residency.warp_overrun(46, 117, 14, 39, 0)
+    # bx 10, hx -3: q_lo = 141 div 5 = 28
+    assert not residency.warp_overrun(46, 23, 14, 10, -3)
+    assert residency.warp_overrun(46, 24, 14, 10, -3)
+    # bx 1, hx -64: q_lo = 0, so any position on row g(T) + 32 is an overrun
+    assert not residency.warp_overrun(45, 128, 14, 1, -64)
+    assert residency.warp_overrun(46, 0, 14, 1, -64)
+    assert residency.warp_overrun(47, 0, 14, 39, 0)
+    # row numbers wrap at 4096
+    assert not residency.warp_overrun(4094, 128, 4063, 39, 0)
+    assert residency.warp_overrun(0, 117, 4064, 39, 0)
+
+
+def test_flat_band_margins_of_the_last_block():
+    # Band 1 starts at row 32's start, 32 * 720 + 12 + 2 rounded up to a frame, so block 39
+    # starts in 33040 and its warp in 33040 + 303 + 4 + 2 = 33349. Its top window row is 14,
+    # and row 46 starts in 46 * 720 + 12 = 33132.
+    ring = residency.schedule(residency.flat_geometry(0, bands=2), line_clocks=360, blank_lines=8)
+    assert ring.starts[79] == 33040
+    assert ring.warp_starts[79] == 33349
+
+    # The feed reads word 123 of row 14 in 33040 - 32 + 4 = 33012, and the writer counts
+    # word 123 of row 46 from 33132 + 5 * 123 + 4 = 33751 on.
+    assert ring.margins["search"][79] == 33751 - 33012 - 1
+    assert ring.writer_position(33750) == (46, 123)
+    assert not residency.read_overrun(*ring.writer_position(33750), 14, 123)
+    assert residency.read_overrun(*ring.writer_position(33751), 14, 123)
+
+    # The seventh word of row w is read in S + 16 (w - 2) + 4 + 6 and is in the row buffer
+    # three cycles later, 19 cycles before the chain takes it in S + 16 w.
+    assert ring.margins["feed"][79] == 19
+
+    # q_lo = 121, so the test fires from the 117th word of row 46, counted in 33132 + 5 * 116 + 4.
+    assert ring.margins["warp"][79] == 33716 - 33349 - 1
+    assert ring.writer_position(33715) == (46, 116)
+    assert not residency.warp_overrun(*ring.writer_position(33715), 14, 39, 0)
+    assert residency.warp_overrun(*ring.writer_position(33716), 14, 39, 0)
+
+
+def test_late_window_row_at_the_right_edge():
+    # Block 39 with hx 64 reads word 127 seven times a row. Its bottom row 28 starts in
+    # 28 * 720 + 12 = 20172, and the writer counts word 127 from 20172 + 639 = 20811 on.
+    # The feed may read row 28 from 20472 + 256 + 4 = 20732, but waits for the writer and
+    # reads in 20813 to 20819, so the row is in the buffer in 20822, 62 cycles after the
+    # chain took it in 20472 + 288 = 20760.
+    ring = residency.RingSchedule(line_clocks=360, blank_lines=8)
+    starts, bx, hx, top = (np.array([value]) for value in (20472, 39, 64, 10))
+    rows, words, reads = ring.feed_reads(starts, bx, hx, top)
+    assert rows[0, 18] == 28
+    assert words[0].tolist() == [127] * 7
+    assert reads[0, 18].tolist() == list(range(20813, 20820))
+    search, feed = ring.read_margins(starts, bx, hx, top)
+    assert feed[0] == 20760 - 20819 - 3
+
+
+def test_warp_test_of_a_block_at_the_ring_clamp():
+    # Block 0 of band 1 has c = 8 and waits for its bottom row 40, so it starts in
+    # 40 * 720 + 12 + 2 = 28814, rounded to 28816. Block 1 lies R(1) = 13 rows higher, starts
+    # in 29072 and starts its warp in 29381 with top window row 16 - 5 - 2 = 9. Its q_lo is 0,
+    # so the test fires once the writer starts row 41, in 41 * 720 + 12 = 29532.
+    ring = residency.schedule(residency.ring_clamp_geometry(0, bands=2), line_clocks=360, blank_lines=8)
+    assert ring.starts[40:42] == [28816, 29072]
+    assert ring.warp_starts[41] == 29381
+    assert ring.margins["warp"][41] == 29532 - 29381 - 1
+    assert ring.writer_position(29531) == (40, 128)
+    assert residency.warp_overrun(*ring.writer_position(29532), 9, 1, 0)
+
+
+def test_no_overrun_at_the_specified_line_period():
+    ring = residency.schedule(residency.ring_clamp_geometry(-64), line_clocks=360, blank_lines=8)
+    assert ring.overrun_blocks() == {}
+    assert min(ring.margins["data"]) >= 0
+    ring = residency.schedule(residency.ring_clamp_geometry(-64), line_clocks=350, blank_lines=8)
+    assert ring.overrun_blocks()
+
+
+# STIMULUS
+
+def test_texture_matches_the_32_bit_recipe():
+    def reference(seed, row, column):
+        u = ((row & 0xFFFF) * 40503 + (column & 0xFFFF) * 30011 + seed * 12345) % 2**32
+        u ^= u >> 13
+        u = (u * 0x5BD1E995) % 2**32
+        u ^= u >> 15
+        return (u >> 8) & 0xFFF
+
+    for seed, row, column in [(1, 0, 0), (1, -1, -1), (2, 511, 639), (7, -20, 700), (0xFFFFFFFF, 3, 4)]:
+        assert texture(seed, row, column) == reference(seed, row, column)
