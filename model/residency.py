@@ -45,14 +45,19 @@ def read_overrun(wr_row, wr_words, g, q):
 
 def warp_low_word(bx, hx):
     """Leftmost ring word that the warp can read, q_lo."""
-    return np.maximum(0, 16 * np.asarray(bx) + np.asarray(hx) - 16) // 5
+    return np.minimum(ROW_WORDS - 1, np.maximum(0, 16 * np.asarray(bx) + np.asarray(hx) - 16) // 5)
 
 
 def warp_overrun(wr_row, wr_words, g_top, bx, hx):
     """Warp start test on the top window row g(T)."""
     distance = row_distance(wr_row, g_top)
-    words_limit = warp_low_word(bx, hx) - WARP_WORD_MARGIN
-    return (distance > RING_ROWS) | ((distance == RING_ROWS) & (np.asarray(wr_words) >= words_limit))
+    low_word = warp_low_word(bx, hx)
+    words_limit = low_word - WARP_WORD_MARGIN
+    passed = (distance > RING_ROWS) | ((distance == RING_ROWS) & (np.asarray(wr_words) >= words_limit))
+
+    # Near the left edge the next line can start at once and reach the warp's words.
+    row_done = (distance == RING_ROWS - 1) & (np.asarray(wr_words) >= ROW_WORDS)
+    return passed | ((np.asarray(low_word) < WARP_WORD_MARGIN) & row_done)
 
 
 class RingSchedule:

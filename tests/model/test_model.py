@@ -152,9 +152,14 @@ def test_warp_start_test_allows_four_words_behind():
     # bx 10, hx -3: q_lo = 141 div 5 = 28
     assert not residency.warp_overrun(46, 23, 14, 10, -3)
     assert residency.warp_overrun(46, 24, 14, 10, -3)
-    # bx 1, hx -64: q_lo = 0, so any position on row g(T) + 32 is an overrun
-    assert not residency.warp_overrun(45, 128, 14, 1, -64)
+    # bx 1, hx -64: q_lo = 0, so any position on row g(T) + 32 is an overrun, and so is a
+    # finished row g(T) + 31, since the next line can start at once
+    assert not residency.warp_overrun(45, 127, 14, 1, -64)
+    assert residency.warp_overrun(45, 128, 14, 1, -64)
+    assert not residency.warp_overrun(45, 128, 14, 39, 0)
     assert residency.warp_overrun(46, 0, 14, 1, -64)
+    # bx 39, hx 64: q_lo is capped at the last word of the row
+    assert residency.warp_overrun(46, 123, 14, 39, 64)
     assert residency.warp_overrun(47, 0, 14, 39, 0)
     # row numbers wrap at 4096
     assert not residency.warp_overrun(4094, 128, 4063, 39, 0)
