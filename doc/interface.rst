@@ -214,7 +214,8 @@ A line with fewer than 320 pairs leaves the rest of its ring row stale.
 
 The block needs a line period of at least 360 sensor clocks and at least 8 blank line periods between slices.
 At 360 to 368 sensor clocks per line and 520 line periods per slice the block keeps up with 300 slices/s.
-An earlier line, or a DMA stall that holds a band for more than the ring margin (about 300 core cycles at the minimum line period), lets the sensor overwrite a row still in use; the block then sets OVERRUN and writes the affected blocks back unchanged.
+An earlier line, or a DMA stall that holds a band for more than the ring margin (60 to 370 core cycles at the minimum line period, depending on the motion), lets the sensor overwrite a row still in use.
+The block then sets OVERRUN and writes the affected blocks back unchanged.
 
 DMA streams
 -----------
@@ -322,7 +323,7 @@ Status events:
    * - BIN_IGNORED
      - a slice with a bin of 10 to 15 started
    * - SENSOR_RESET
-     - the sensor FIFO was cleared by ``sensor_rst_n`` or ``core_rst_n`` while the core was running
+     - the sensor FIFO was cleared by ``sensor_rst_n`` while the core was running
 
 Where requests meet
 -------------------
@@ -361,6 +362,8 @@ That covers two flops of synchronization in every domain it reaches and clears e
 In ``scan_mode`` the reset ports drive the flops directly.
 
 No port accepts a transfer while the logic behind it is in reset: ``dma_rd_ready``, ``dma_wr_valid`` and ``dma_cmd_valid`` are low during core reset, the AXI ready and valid outputs are low during control reset, and sensor pairs are dropped during sensor reset and during core reset.
+The sensor FIFO's write side is released only after its read side, through a synchronizer, so that its pointer never moves while the core samples it.
+Sensor pairs are therefore dropped for up to 8 sensor clocks after ``sensor_rst_n`` or ``core_rst_n`` rises, and a slice marker in that window is lost with its slice.
 
 .. list-table::
    :header-rows: 1

@@ -22,7 +22,7 @@ package mca_pkg;
 
   // PIPELINE
   localparam int LATENCY = 21;                           // last candidate sample to first tile write
-  localparam int WARP_LATENCY = 10;                      // warp start to first warped pixel
+  localparam int WARP_LATENCY = 11;                      // warp start to first warped pixel
 
   // Ring clamp: a window may lie at most ring_clamp(k) rows above the window k blocks to its left.
   function automatic int ring_clamp(input int k);
