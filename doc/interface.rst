@@ -357,6 +357,7 @@ Resets
 ------
 
 Each reset port is synchronized into its own domain, in assertion and release, by two flops, and the synchronized reset drives the domain's flops.
+A reset therefore takes effect two clock cycles of its domain after the port falls, and ends two cycles after it rises.
 Every reset must be held low for at least 16 core cycles (139 ns) with all three clocks running.
 That covers two flops of synchronization in every domain it reaches and clears every pipeline behind it.
 In ``scan_mode`` the reset ports drive the flops directly.

@@ -1,0 +1,103 @@
+// Fetch stream input with a registered ready and a two-beat skid buffer.
+module mca_dma_fetch (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_mode,
+
+  input  logic        dma_rd_valid,
+  output logic        dma_rd_ready,
+  input  logic [63:0] dma_rd_data,
+  input  logic        dma_rd_first,
+
+  input  logic        flush,            // truncated slice: drop held beats until the next first beat
+  output logic        fetch_valid,
+  output logic [63:0] fetch_data,
+  input  logic        fetch_pop
+);
+
+  logic        transfer;
+  logic        push;
+  logic        dropping;
+  logic [1:0]  count;
+  logic [1:0]  count_next;
+  logic        write_pointer;
+  logic        read_pointer;
+  logic [63:0] entry [2];
+  logic [1:0]  entry_enable;
+  logic [1:0]  entry_clk;
+
+  // ACCEPT
+  assign transfer = dma_rd_valid && dma_rd_ready;
+  assign push = transfer && !flush && (!dropping || dma_rd_first);
+
+  always_comb begin
+    count_next = count;
+    if (flush) begin
+      count_next = 2'd0;
+    end else if (push && !fetch_pop) begin
+      count_next = count + 2'd1;
+    end else if (!push && fetch_pop) begin
+      count_next = count - 2'd1;
+    end
+  end
+
+  // Ready goes high only when a beat taken in the next cycle still finds an entry.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dma_rd_ready <= 1'b0;
+      dropping <= 1'b1;
+      count <= '0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+    end else begin
+      dma_rd_ready <= count_next != 2'd2;
+      count <= count_next;
+      if (flush) begin
+        dropping <= 1'b1;
+      end else if (transfer && dma_rd_first) begin
+        dropping <= 1'b0;
+      end
+      if (flush) begin
+        write_pointer <= read_pointer;
+      end else if (push) begin
+        write_pointer <= !write_pointer;
+      end
+      if (fetch_pop && !flush) begin
+        read_pointer <= !read_pointer;
+      end
+    end
+  end
+
+  // ENTRIES
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    assign entry_enable[e] = push && (write_pointer == 1'(e));
+
+    mca_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_enable[e]),
+      .scan_mode (scan_mode),
+      .gated_clk (entry_clk[e])
+    );
+
+    logic [63:0] data;
+
+    always_ff @(posedge entry_clk[e] or negedge rst_n) begin
+      if (!rst_n) begin
+        data <= '0;
+      end else begin
+        data <= dma_rd_data;
+      end
+    end
+
+    assign entry[e] = data;
+  end
+
+  // HEAD
+  assign fetch_valid = count != 2'd0;
+  assign fetch_data = entry[read_pointer];
+
+  // CHECKS
+  assert property (@(posedge clk) !rst_n || !(fetch_pop && !fetch_valid));
+  assert property (@(posedge clk) !rst_n || !(push && count == 2'd2 && !fetch_pop));
+
+endmodule
