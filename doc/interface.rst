@@ -335,13 +335,13 @@ Where requests meet
    * - Requests
      - Outcome
    * - AXI write and read of one register in the same cycle
-     - the read returns the value before the write
+     - the read returns the value before the write; a write takes effect one ``ctrl_clk`` cycle after both its address and data are taken
    * - AXI write address and write data on different cycles
      - the slave waits for both and answers once; one write and one read are outstanding at most
    * - a STATUS event and a write of 1 to that bit in the same cycle
      - the bit stays set
-   * - an INIT clear by a slice start and a write of 1 to that bit in the same cycle
-     - the bit stays set, for the bin's next slice
+   * - an INIT clear by a slice start and a write to INIT in the same cycle
+     - the written value wins for the bits that the write covers, and the clear applies to the others
    * - a BIN_CFG write during a slice
      - takes effect at the bin's next slice start
    * - warp read, sensor write and search read of one ring macro in one cycle

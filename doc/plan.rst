@@ -289,12 +289,17 @@ Slices
 A slice starts with the sensor's slice marker.
 Bins 10 to 15 are ignored with the BIN_IGNORED status bit, and so is every slice while CTRL.ENABLE is 0.
 At the start of a processed slice the block copies the bin's alpha, start vector and INIT bit, and clears the INIT bit, so a register write during the slice does not split it.
-The DMA is sent a start command, the 1,280 tiles are fetched and written back in raster block order, and an end command with the tile count follows the last write-back beat.
+The DMA is sent a start command when the slice becomes the one whose blocks run, that is once the previous slice has started all its blocks or was truncated.
+The 1,280 tiles are then fetched and written back in raster block order, and an end command with the tile count follows the last write-back beat.
+THRESHOLD is not copied; each block takes its value when its parameters are set up.
 
 Every band carries its own bin and settings, so the last band of one slice can run while the next slice's first rows arrive.
 
 A slice that ends early (a slice marker before row 511 is complete, or a sensor reset in mid-slice) is truncated.
 The blocks already started finish, no further tiles are fetched, the tiles already fetched for later blocks are dropped, the end command carries the number of tiles written back, and the TRUNCATED status bit is set.
+A sensor reset truncates the latest processed slice only while its row 511 is incomplete.
+A processed slice that is still waiting for the previous one is dropped, with no commands and with TRUNCATED set, when it ends early or another slice marker arrives.
+TRUNCATED is set once per slice, and BIN_IGNORED is set for bins 10 to 15 whether or not ENABLE is set.
 
 Sensor timing
 -------------
