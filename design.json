@@ -15,8 +15,10 @@
     "rtl/mca_sad_array.sv",
     "rtl/mca_min_tree.sv",
     "rtl/mca_search_feed.sv",
+    "rtl/mca_search_control.sv",
     "rtl/mca_search.sv",
     "rtl/mca_warp_interp.sv",
+    "rtl/mca_warp_window.sv",
     "rtl/mca_warp.sv",
     "rtl/mca_accumulator.sv",
     "rtl/mca_tile_macro.sv",
@@ -29,28 +31,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "ctrl_clk", "period_ns": 17.39, "target_ns": 17.39},
-    {"port": "sensor_clk", "period_ns": 17.39, "target_ns": 17.39}
+    {
+      "port": "core_clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "ctrl_clk",
+      "period_ns": 17.39,
+      "target_ns": 17.39
+    },
+    {
+      "port": "sensor_clk",
+      "period_ns": 17.39,
+      "target_ns": 17.39
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ctrl_rst_n", "active": "low", "sync": false},
-    {"port": "sensor_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ctrl_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "sensor_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mca_tb",
-    "files": ["tb/mca_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/mca_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mca_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mca_func.sdc"]},
-  "goal": {"figure": "bench_block_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Overview of Enhanced Data Stream Array Processor, the section on the processing element"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/mca_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Overview of Enhanced Data Stream Array Processor, the section on the processing element"
+    ]
+  }
 }

@@ -9,7 +9,7 @@ package mca_pkg;
   localparam int TILES_PER_SLICE = BLOCKS_PER_BAND * BANDS;
 
   // SEARCH
-  localparam int CANDIDATE_ROWS = 4;                     // V, so N_ENGINES = 16 V
+  localparam int CANDIDATE_ROWS = 3;                     // V, so N_ENGINES = 16 V
   localparam int DY_MIN         = -(CANDIDATE_ROWS / 2);
   localparam int WINDOW_ROWS    = 15 + CANDIDATE_ROWS;
   localparam int WINDOW_COLUMNS = 31;
