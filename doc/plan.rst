@@ -319,6 +319,53 @@ Between bands the pipeline waits for the sensor's rows, about 16 L - 10,240 cycl
 A run of 160 blocks at L = 720 therefore takes about 44,800 cycles, 0.91 pixel per cycle over the whole run.
 Exit criterion 3 (one pixel per cycle over 160 blocks) is read as the mean interval between consecutive blocks inside the bands, measured on the write-back stream, at most 256 cycles; the whole-run cycles per block and the slice rate are printed beside it.
 
+Size
+----
+
+The engine count was set after trial synthesis of every unit (Yosys with the kit's typical Liberty, flat per unit, area mapping).
+The search takes most of the block, and most of the search is its feed: row buffers, the sample select with edge clamping and the two chains.
+
+.. list-table:: Trial synthesis per unit
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - search, V = 3 (48 engines)
+     - 21,725
+     - 3,202
+   * - search, V = 4 (64 engines)
+     - 23,941
+     - 3,588
+   * - search, V = 5 (80 engines)
+     - 27,126
+     - 3,979
+   * - warp
+     - 5,227
+     - 823
+   * - sensor front end
+     - 1,220
+     - 555
+   * - ring (writer, arbiter, capture registers)
+     - 1,325
+     - 645
+   * - sequencer
+     - 3,380
+     - 1,293
+   * - control
+     - 1,074
+     - 319
+   * - accumulator
+     - 1,031
+     - 59
+   * - tile buffer, fetch, write-back
+     - 957
+     - 485
+
+At ``V = 4`` the block came to about 36,700 cells in this count and 43,100 after the flow's synthesis (ABC buffers removed), against an estimate of about 30,000.
+``V = 3`` comes nearest the estimate, so the design uses 48 engines with vertical offsets -1 to +1.
+``V = 5`` would also miss the minimum line period (the reference model needs 374 sensor clocks a line for it), and the warp supports at most four candidate rows.
+
 Unit boundaries
 ---------------
 
