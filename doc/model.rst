@@ -3,7 +3,8 @@ Reference model
 
 The reference model in ``model/`` computes, bit for bit, what ``mca`` writes back for a slice.
 It follows the Rebab-MCA specification step by step: centre with the rise limit and the ring clamp, SAD grid, key minimum and threshold rule, vector and seed, blend, interpolation and accumulate, with the INIT and overrun cases.
-The number of candidate rows ``V`` is a parameter (4 by default).
+The number of candidate rows ``V`` is a parameter (3 by default).
+``V`` = 3 is the chosen size; this note gives figures for ``V`` = 3 only, and the ``V`` = 4 figures are not kept.
 The testbench and the model build the slice and the start accumulator from a case's parameters by the same stimulus functions, so only the expected write-back stream is stored in ``tests/cases/``.
 
 A second part, ``model/residency.py``, is a timing model of the ring at block level.
@@ -15,7 +16,7 @@ From these times the model measures four margins, in core cycles, for every bloc
 * The data margin runs from the last use of a window row to the write of row + 32 at the leftmost column that the block uses. Search row ``w`` is in use until ``S + 16 w + 15`` and warp block row ``i`` until ``t0 + 16 + 16 i + 15``.
 * The search rule margin runs from each search read of word ``q`` of row ``g`` to the cycle in which the writer counts word ``q`` of row ``g + 32``.
 * The feed margin runs from the cycle in which the last word of a window row reaches the row buffer to the cycle in which the chain takes the row. A negative value is a late window row.
-* The warp rule margin runs from the warp start to the cycle in which the writer is on row ``g(T) + 32`` with ``q_lo - 4`` words, where ``q_lo = max(0, 16 bx + hx - 16) div 5``.
+* The warp rule margin runs from the warp start to the cycle in which the writer is on row ``g(T) + 32`` with ``q_lo - 4`` words, where ``q_lo = min(127, max(0, 16 bx + hx - 16) div 5)``, or, where ``q_lo < 4``, has all 128 words of row ``g(T) + 31``.
 
 A negative data margin means that the block reads overwritten pixels.
 A negative rule margin means that the overrun test of the specification fires.
@@ -43,9 +44,9 @@ These figures move every margin by a few cycles only.
 Residency figures
 -----------------
 
-Figures at 360 sensor clocks a line (720 core cycles), 8 blank lines and ``V`` = 4, from ``python3 model/residency.py``.
+Figures at 360 sensor clocks a line (720 core cycles), 8 blank lines and ``V`` = 3, from ``python3 model/residency.py``.
 Margins are in core cycles, given over the bands that the case checks and over the whole slice.
-The three flat stimuli have every centre at (0, 0) and every vector at (0, 0), (0, -2) or (-64, -2), with ``hx`` = -64 in the last one.
+The three flat stimuli have every centre at (0, 0) and every vector at (0, 0), (0, -1) or (-64, -1), with ``hx`` = -64 in the last one; the vectors on the top candidate row are printed under the labels (0, -2) and (-64, -2).
 The two ring clamp stimuli put every band at the clamp, with block 0 at ``c`` = 8, block ``k`` at ``8 - R(k)`` and every vector on the top window row, and ``hx`` at 0 or -64.
 The last columns give the smallest line period, in sensor clocks, from which on the margin holds, and 320 means that it holds over the whole scan.
 The feed margin holds over the whole scan for every stimulus.
@@ -62,125 +63,145 @@ The feed margin holds over the whole scan for every stimulus.
      - Line, search rule
      - Line, warp rule
    * - flat, vector (0, 0)
-     - 695 / 695
-     - 738 / 738
+     - 1415 / 1415
+     - 1458 / 1458
      - 19 / 19
-     - 366 / 366
-     - 336
-     - 334
-     - 347
-   * - flat, vector (0, -2)
-     - 381 / 381
-     - 738 / 738
+     - 1102 / 1102
+     - 320
+     - 320
+     - 324
+   * - flat, vector (0, -1)
+     - 1117 / 1117
+     - 1458 / 1458
      - 19 / 19
-     - 366 / 366
-     - 347
-     - 334
-     - 347
-   * - flat, vector (-64, -2)
-     - 321 / 321
-     - 673 / 673
+     - 1102 / 1102
+     - 323
+     - 320
+     - 324
+   * - flat, vector (-64, -1)
+     - 1057 / 1057
+     - 1393 / 1393
      - 19 / 19
-     - 301 / 301
-     - 349
-     - 336
-     - 350
+     - 1037 / 1037
+     - 325
+     - 320
+     - 326
    * - ring clamp, hx 0
-     - 141 / 141
-     - 495 / 495
+     - 877 / 877
+     - 1215 / 1215
      - 19 / 19
-     - 125 / 125
-     - 355
-     - 341
-     - 356
+     - 805 / 805
+     - 329
+     - 320
+     - 330
    * - ring clamp, hx -64
-     - 77 / 77
-     - 431 / 431
+     - 813 / 813
+     - 1151 / 1151
      - 19 / 19
-     - 61 / 61
-     - 357
-     - 344
-     - 358
+     - 757 / 757
+     - 331
+     - 320
+     - 332
    * - workload
-     - 695 / 695
-     - 738 / 738
+     - 1415 / 1415
+     - 1458 / 1458
      - 19 / 19
-     - 371 / 371
-     - 336
-     - 334
-     - 347
+     - 1107 / 1107
+     - 320
+     - 320
+     - 324
    * - roll_down
-     - 2103 / 2103
-     - 2146 / 2146
+     - 2119 / 1165
+     - 2162 / 1263
      - 19 / 19
-     - 1806 / 1806
-     - 320
-     - 320
-     - 322
+     - 1822 / 910
+     - 326
+     - 325
+     - 331
    * - roll_up
-     - 143 / 143
-     - 495 / 495
+     - 1120 / 869
+     - 1218 / 1200
      - 19 / 19
-     - 126 / 126
-     - 355
-     - 341
-     - 355
+     - 862 / 849
+     - 329
+     - 320
+     - 330
    * - neighbours
-     - 472 / 217
-     - 515 / 515
+     - 1192 / 905
+     - 1235 / 1226
      - 19 / 19
-     - 143 / 143
-     - 351
-     - 341
-     - 355
+     - 879 / 875
+     - 329
+     - 326
+     - 333
    * - far
-     - 715 / 188
-     - 752 / 544
+     - 1132 / 924
+     - 1472 / 1264
      - 19 / 19
-     - 431 / 193
-     - 353
-     - 340
-     - 353
+     - 1132 / 924
+     - 327
+     - 320
+     - 327
    * - empty
-     - 700 / 700
-     - 743 / 743
+     - 1420 / 1420
+     - 1463 / 1463
      - 19 / 19
-     - 371 / 371
-     - 335
-     - 334
-     - 347
+     - 1107 / 1107
+     - 320
+     - 320
+     - 324
    * - init
-     - 695 / 695
-     - 738 / 738
+     - 1415 / 1415
+     - 1458 / 1458
      - 19 / 19
-     - 371 / 371
-     - 336
-     - 334
-     - 347
+     - 1107 / 1107
+     - 320
+     - 320
+     - 324
    * - threshold
-     - 1821 / 695
-     - 2146 / 738
+     - 1837 / 1415
+     - 2162 / 1458
      - 19 / 19
-     - 1806 / 366
-     - 336
-     - 334
-     - 347
+     - 1822 / 1102
+     - 320
+     - 320
+     - 324
 
-No stimulus has an overrun block at the specified line period, in the case's run or in the whole slice, and the workload's blocks 36 to 39 keep their search results.
+No stimulus has an overrun block at the specified line period, in the case's run or in the whole slice.
 The data stays resident in every case, and every rule margin is positive.
-The real minimum line period is 357 sensor clocks over all stimuli, set by the ring clamp stimulus with ``hx`` = -64.
-It is 355 over the cases and 349 for a flat band.
-The rules hold from 358 sensor clocks on, so the specified line period lies 2 sensor clocks above that on the worst stimulus, with a warp rule margin of 61 core cycles.
+
+.. list-table:: Minimum line period, ``V`` = 3
+   :header-rows: 1
+
+   * - Limit
+     - Sensor clocks
+     - Set by
+   * - data, all stimuli
+     - 331
+     - ring clamp, ``hx`` = -64
+   * - data, cases
+     - 329
+     - roll_up, neighbours
+   * - data, flat band
+     - 325
+     - flat, vector (-64, -1)
+   * - rules, all stimuli
+     - 333
+     - neighbours, warp rule
+   * - rules, synthetic stimuli
+     - 332
+     - ring clamp, ``hx`` = -64, warp rule
+
+The specified line period lies 27 sensor clocks above the line period from which the rules hold, with a smallest warp rule margin of 757 core cycles and a smallest data margin of 813, both on the ring clamp stimulus with ``hx`` = -64.
 
 The ring clamp ``R(k)`` keeps every margin non-negative at 360 sensor clocks and 8 blank lines.
-At the clamp the data margin is 141 cycles with ``hx`` = 0 and 77 with ``hx`` = -64, against 381 and 321 on a flat band.
+At the clamp the data margin is 877 cycles with ``hx`` = 0 and 813 with ``hx`` = -64, against 1117 and 1057 on a flat band with the vectors on the top row.
 
-On the stimuli that read the top window row, the warp rule fires 15 to 20 cycles before the warp would read an overwritten word, except at the slice edges.
-At the right edge ``q_lo`` exceeds 127 once ``16 bx + hx`` reaches 656, while the warp reads word 127 at most, so the distance to the writer shrinks below four words.
-From 681 on the test cannot fire on row ``g(T) + 32`` at all.
-At the left edge, where ``q_lo`` is below 4, the test fires only from the start of row ``g(T) + 32``, so the writer can come closer than four words to the warp.
-Below the specified line period the model shows both cases, with ``python3 model/residency.py far --line-clocks 345`` (blocks 119, 239 and others with ``bx`` = 39 and ``hx`` = 64) and with ``python3 model/residency.py --line-clocks 337`` (block 4 of every band of the ring clamp stimulus with ``hx`` = -64).
-No block loses data at 360 sensor clocks, so the edges matter only for a band that a DMA stall has delayed.
+A warp that starts in the last cycle that the warp rule allows keeps a data margin of 15 to 20 cycles on the stimuli that read the top window row, in bands 1 to 31 away from the slice edges.
+At the left edge, where ``q_lo < 4``, the rule fires once row ``g(T) + 31`` is complete, and the data margin left is 60 cycles or more.
+At the right edge it shrinks from 15 cycles at ``16 bx + hx`` = 640 to 0 from 652 on, since the window's columns clamp at 639 and ``q_lo`` is capped at word 127.
+In band 0 the window rows above the slice clamp to row 0, so the warp reads row 0 in several block rows while the rule tests the first one only; on the ring clamp stimulus with ``hx`` = 0 the data margin left goes down to -65 cycles there.
+At the specified line period these cases leave more than 750 cycles, and down to 320 sensor clocks no block of any stimulus loses data without an overrun (``python3 model/residency.py --line-clocks 320``), so they matter only for a band that a DMA stall has delayed.
 
 Not modelled
 ------------

@@ -162,8 +162,12 @@ class RingSchedule:
         # warp start test on the top window row
         warp_start = starts + self.last_sample + 4 + 12 - WARP_LATENCY
         top_row = np.clip(top, 0, ROWS - 1)
-        limit = warp_low_word(bx, hx) - WARP_WORD_MARGIN
-        warp = self.words_reached(top_row + RING_ROWS, limit) - warp_start - 1
+        low_word = warp_low_word(bx, hx)
+        fires = self.words_reached(top_row + RING_ROWS, low_word - WARP_WORD_MARGIN)
+        # q_lo < 4: row g(T) + 31 complete
+        row_done = self.word_written(top_row + RING_ROWS - 1, ROW_WORDS - 1)
+        fires = np.where(low_word < WARP_WORD_MARGIN, np.minimum(fires, row_done), fires)
+        warp = fires - warp_start - 1
 
         # search use of the data, row w in S + 16 w .. S + 16 w + 15
         rows = np.clip(top[:, None] + np.arange(rows_in_window), 0, ROWS - 1)

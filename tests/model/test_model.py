@@ -10,36 +10,47 @@ import mca_model as model  # noqa: E402
 import residency  # noqa: E402
 from gen_cases import texture  # noqa: E402
 
+# V = 3: dy = -1..+1, 18 window rows, t0 = S + 287
+V = 3
+
 
 def grid(fill=1000, **entries):
-    """SAD grid [ky, kx] for V = 4 with entries named like m1_p2 for dx = -1, dy = +2."""
-    sads = np.full((4, 16), fill)
+    """SAD grid [ky, kx] for V = 3 with entries named like m1_p1 for dx = -1, dy = +1."""
+    sads = np.full((V, 16), fill)
     for name, value in entries.items():
         dx, dy = (int(part[1:]) * (-1 if part[0] == "m" else 1) for part in name.split("_"))
-        sads[dy + 2, dx + 8] = value
+        sads[dy + 1, dx + 8] = value
     return sads
+
+
+def test_geometry_of_three_candidate_rows():
+    assert model.CANDIDATE_ROWS == V
+    assert model.dy_min(V) == -1
+    assert model.window_rows(V) == 18
+    assert residency.RingSchedule(candidate_rows=V).last_sample == 287
 
 
 # MINIMUM AND TIE RULE
 
 def test_equal_sads_keep_the_centre():
-    assert model.choose(grid(500), threshold=0) == (0, 0, 500, True)
+    assert model.choose(grid(500), threshold=0, candidate_rows=V) == (0, 0, 500, True)
 
 
 def test_tie_goes_to_the_nearest_then_top_then_left():
-    near_beats_top = grid(p0_m2=10, m1_p0=10)
-    assert model.choose(near_beats_top, threshold=0)[:2] == (-1, 0)
+    # (-1, -1) is on the top row and to the left, but 2 from the centre against 1
+    near_beats_top = grid(m1_m1=10, p1_p0=10)
+    assert model.choose(near_beats_top, threshold=0, candidate_rows=V)[:2] == (1, 0)
     top_beats_left = grid(p1_p0=10, p0_m1=10, m1_p0=10)
-    assert model.choose(top_beats_left, threshold=0)[:2] == (0, -1)
+    assert model.choose(top_beats_left, threshold=0, candidate_rows=V)[:2] == (0, -1)
     left_beats_right = grid(p3_p1=10, m3_p1=10)
-    assert model.choose(left_beats_right, threshold=0)[:2] == (-3, 1)
+    assert model.choose(left_beats_right, threshold=0, candidate_rows=V)[:2] == (-3, 1)
 
 
 def test_threshold_rule():
-    lead_of_64 = grid(p0_p0=1000, p5_m2=936)
-    assert model.choose(lead_of_64, threshold=64) == (0, 0, 1000, True)
-    lead_of_65 = grid(p0_p0=1000, p5_m2=935)
-    assert model.choose(lead_of_65, threshold=64) == (5, -2, 935, False)
+    lead_of_64 = grid(p0_p0=1000, p5_m1=936)
+    assert model.choose(lead_of_64, threshold=64, candidate_rows=V) == (0, 0, 1000, True)
+    lead_of_65 = grid(p0_p0=1000, p5_m1=935)
+    assert model.choose(lead_of_65, threshold=64, candidate_rows=V) == (5, -1, 935, False)
 
 
 # CENTRE
@@ -93,11 +104,11 @@ def test_accumulate():
 # VECTORIZED AGAINST PLAIN LOOPS
 
 @pytest.mark.parametrize("bx, by, hx, c, vx, vy, left_vx, left_vy", [
-    (0, 0, -3, -2, -5, -4, -5, -4),
+    (0, 0, -3, -2, -5, -3, -5, -3),
     (39, 31, 64, 8, 71, 9, 40, -3),
     (17, 9, 5, -1, -3, 0, 20, -2),
     (5, 3, 0, -1, 2, 0, 7, 5),
-    (6, 3, 0, 2, 2, 0, 7, -6),
+    (6, 3, 0, 2, 2, 1, 7, -6),
 ])
 def test_band_functions_match_loops(bx, by, hx, c, vx, vy, left_vx, left_vy):
     rng = np.random.default_rng(bx + by)
@@ -107,21 +118,22 @@ def test_band_functions_match_loops(bx, by, hx, c, vx, vy, left_vx, left_vy):
     def s(row, column):
         return int(pixels[min(max(row, 0), 511), min(max(column, 0), 639)])
 
-    sads = model.sad_grid(acc, pixels, bx, by, hx, c)[0]
-    for dy in range(-2, 2):
+    sads = model.sad_grid(acc, pixels, bx, by, hx, c, candidate_rows=V)[0]
+    assert sads.shape == (3, 16)
+    for dy in (-1, 0, 1):
         for dx in range(-8, 8):
             total = sum(abs((int(acc[i, j]) >> 8) - (s(16 * by + i + c + dy, 16 * bx + j + hx + dx) >> 4))
                         for i in range(16) for j in range(16))
-            assert sads[dy + 2, dx + 8] == total
+            assert sads[dy + 1, dx + 8] == total
 
-    x, y = model.warp_positions(bx, by, vx, vy, left_vx, left_vy, c)
+    x, y = model.warp_positions(bx, by, vx, vy, left_vx, left_vy, c, candidate_rows=V)
     warped = model.interpolate(pixels, x, y)[0]
     for i in range(16):
         for j in range(16):
             weight = 32 - min(2 * j + 17, 32)
             px = 32 * vx - max(-15, min(15, vx - left_vx)) * weight
             py = 32 * vy - max(-15, min(15, vy - left_vy)) * weight
-            py = max(32 * (c - 2), min(32 * (c + 1), py))
+            py = max(32 * (c - 1), min(32 * (c + 1), py))
             px += 32 * (16 * bx + j)
             py += 32 * (16 * by + i)
             x0, fx, y0, fy = px >> 5, px & 31, py >> 5, py & 31
@@ -167,65 +179,76 @@ def test_warp_start_test_allows_four_words_behind():
 
 
 def test_flat_band_margins_of_the_last_block():
-    # Band 1 starts at row 32's start, 32 * 720 + 12 + 2 rounded up to a frame, so block 39
-    # starts in 33040 and its warp in 33040 + 303 + 4 + 2 = 33349. Its top window row is 14,
-    # and row 46 starts in 46 * 720 + 12 = 33132.
-    ring = residency.schedule(residency.flat_geometry(0, bands=2), line_clocks=360, blank_lines=8)
+    # Band 1 waits for its bottom window row 16 - 1 + 17 = 32, so block 40 starts in
+    # 32 * 720 + 12 + 2 = 23054 rounded up to a frame, 23056, and block 79 in
+    # 23056 + 39 * 256 = 33040, with its warp in 33040 + 287 + 4 + 2 = 33333. Its top window
+    # row is 15, and row 47 starts in 47 * 720 + 12 = 33852.
+    ring = residency.schedule(residency.flat_geometry(0, bands=2), line_clocks=360, blank_lines=8,
+                              candidate_rows=V)
+    assert ring.starts[40] == 23056
     assert ring.starts[79] == 33040
-    assert ring.warp_starts[79] == 33349
+    assert ring.warp_starts[79] == 33333
 
-    # The feed reads word 123 of row 14 in 33040 - 32 + 4 = 33012, and the writer counts
-    # word 123 of row 46 from 33132 + 5 * 123 + 4 = 33751 on.
-    assert ring.margins["search"][79] == 33751 - 33012 - 1
-    assert ring.writer_position(33750) == (46, 123)
-    assert not residency.read_overrun(*ring.writer_position(33750), 14, 123)
-    assert residency.read_overrun(*ring.writer_position(33751), 14, 123)
+    # The feed reads word 123 of row 15 in 33040 - 32 + 4 = 33012, and the writer counts
+    # word 123 of row 47 from 33852 + 5 * 123 + 4 = 34471 on.
+    assert ring.margins["search"][79] == 34471 - 33012 - 1
+    assert ring.writer_position(34470) == (47, 123)
+    assert not residency.read_overrun(*ring.writer_position(34470), 15, 123)
+    assert residency.read_overrun(*ring.writer_position(34471), 15, 123)
 
     # The seventh word of row w is read in S + 16 (w - 2) + 4 + 6 and is in the row buffer
     # three cycles later, 19 cycles before the chain takes it in S + 16 w.
     assert ring.margins["feed"][79] == 19
 
-    # q_lo = 121, so the test fires from the 117th word of row 46, counted in 33132 + 5 * 116 + 4.
-    assert ring.margins["warp"][79] == 33716 - 33349 - 1
-    assert ring.writer_position(33715) == (46, 116)
-    assert not residency.warp_overrun(*ring.writer_position(33715), 14, 39, 0)
-    assert residency.warp_overrun(*ring.writer_position(33716), 14, 39, 0)
+    # q_lo = 121, so the test fires from the 117th word of row 47, counted in 33852 + 5 * 116 + 4.
+    assert ring.margins["warp"][79] == 34436 - 33333 - 1
+    assert ring.writer_position(34435) == (47, 116)
+    assert not residency.warp_overrun(*ring.writer_position(34435), 15, 39, 0)
+    assert residency.warp_overrun(*ring.writer_position(34436), 15, 39, 0)
 
 
 def test_late_window_row_at_the_right_edge():
-    # Block 39 with hx 64 reads word 127 seven times a row. Its bottom row 28 starts in
-    # 28 * 720 + 12 = 20172, and the writer counts word 127 from 20172 + 639 = 20811 on.
-    # The feed may read row 28 from 20472 + 256 + 4 = 20732, but waits for the writer and
-    # reads in 20813 to 20819, so the row is in the buffer in 20822, 62 cycles after the
-    # chain took it in 20472 + 288 = 20760.
-    ring = residency.RingSchedule(line_clocks=360, blank_lines=8)
-    starts, bx, hx, top = (np.array([value]) for value in (20472, 39, 64, 10))
+    # Block 39 with hx 64 and top row 11 reads word 127 seven times a row. Its bottom row
+    # 11 + 17 = 28 starts in 28 * 720 + 12 = 20172, and the writer counts word 127 from
+    # 20172 + 639 = 20811 on. The feed may read row 28 from 20472 + 16 * 15 + 4 = 20716, but
+    # waits for the writer and reads in 20813 to 20819, so the row is in the buffer in 20822,
+    # 78 cycles after the chain took it in 20472 + 16 * 17 = 20744.
+    ring = residency.RingSchedule(line_clocks=360, blank_lines=8, candidate_rows=V)
+    starts, bx, hx, top = (np.array([value]) for value in (20472, 39, 64, 11))
     rows, words, reads = ring.feed_reads(starts, bx, hx, top)
-    assert rows[0, 18] == 28
+    assert rows.shape == (1, 18)
+    assert rows[0, 17] == 28
     assert words[0].tolist() == [127] * 7
-    assert reads[0, 18].tolist() == list(range(20813, 20820))
+    assert reads[0, 17].tolist() == list(range(20813, 20820))
     search, feed = ring.read_margins(starts, bx, hx, top)
-    assert feed[0] == 20760 - 20819 - 3
+    assert feed[0] == 20744 - 20819 - 3
 
 
 def test_warp_test_of_a_block_at_the_ring_clamp():
-    # Block 0 of band 1 has c = 8 and waits for its bottom row 40, so it starts in
-    # 40 * 720 + 12 + 2 = 28814, rounded to 28816. Block 1 lies R(1) = 13 rows higher, starts
-    # in 29072 and starts its warp in 29381 with top window row 16 - 5 - 2 = 9. Its q_lo is 0,
-    # so the test fires once the writer starts row 41, in 41 * 720 + 12 = 29532.
-    ring = residency.schedule(residency.ring_clamp_geometry(0, bands=2), line_clocks=360, blank_lines=8)
+    # Block 0 of band 1 has c = 8 and waits for its bottom row 16 + 8 - 1 + 17 = 40, so it
+    # starts in 40 * 720 + 12 + 2 = 28814, rounded to 28816. Block 1 lies R(1) = 13 rows
+    # higher, starts in 29072 and starts its warp in 29072 + 287 + 6 = 29365 with top window
+    # row 16 - 5 - 1 = 10. Its q_lo is 0, so the test fires once the writer has all 128
+    # words of row 41, counted in 41 * 720 + 12 + 5 * 127 + 4 = 30171.
+    ring = residency.schedule(residency.ring_clamp_geometry(0, bands=2, candidate_rows=V),
+                              line_clocks=360, blank_lines=8, candidate_rows=V)
     assert ring.starts[40:42] == [28816, 29072]
-    assert ring.warp_starts[41] == 29381
-    assert ring.margins["warp"][41] == 29532 - 29381 - 1
-    assert ring.writer_position(29531) == (40, 128)
-    assert residency.warp_overrun(*ring.writer_position(29532), 9, 1, 0)
+    assert ring.warp_starts[41] == 29365
+    assert ring.margins["warp"][41] == 30171 - 29365 - 1
+    assert ring.writer_position(30170) == (41, 127)
+    assert not residency.warp_overrun(*ring.writer_position(30170), 10, 1, 0)
+    assert residency.warp_overrun(*ring.writer_position(30171), 10, 1, 0)
 
 
 def test_no_overrun_at_the_specified_line_period():
-    ring = residency.schedule(residency.ring_clamp_geometry(-64), line_clocks=360, blank_lines=8)
+    stimulus = residency.ring_clamp_geometry(-64, candidate_rows=V)
+    ring = residency.schedule(stimulus, line_clocks=360, blank_lines=8, candidate_rows=V)
     assert ring.overrun_blocks() == {}
     assert min(ring.margins["data"]) >= 0
-    ring = residency.schedule(residency.ring_clamp_geometry(-64), line_clocks=350, blank_lines=8)
+    # the warp rule holds down to 332 sensor clocks
+    ring = residency.schedule(stimulus, line_clocks=332, blank_lines=8, candidate_rows=V)
+    assert ring.overrun_blocks() == {}
+    ring = residency.schedule(stimulus, line_clocks=331, blank_lines=8, candidate_rows=V)
     assert ring.overrun_blocks()
 
 
