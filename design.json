@@ -67,6 +67,10 @@
   "bench": {
     "top": "mca_tb",
     "files": [
+      "tb/mca_tb_pkg.sv",
+      "tb/mca_tb_sensor.sv",
+      "tb/mca_tb_dma.sv",
+      "tb/mca_tb_axi.sv",
       "tb/mca_tb.sv"
     ],
     "inc": [
@@ -77,8 +81,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=stalls +case=workload +blocks=80 +seed=1",
+      "+test=roll +case=roll_down",
+      "+test=control +case=roll_up",
+      "+test=truncate +case=neighbours",
+      "+test=stalls +case=far +seed=2",
+      "+test=init +case=init",
+      "+test=overrun +case=workload",
+      "+test=registers +case=empty",
+      "+test=sensor_reset +case=threshold +seed=3 +verilator+rand+reset+2",
+      "+test=core_reset +case=workload +blocks=40 +seed=4 +verilator+rand+reset+2",
+      "+test=whole_slice +case=workload +blocks=40"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/mca_model.py",

@@ -1,0 +1,1476 @@
+// Top-level testbench of the motion-compensated slice accumulator.
+module mca_tb;
+  import mca_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  real period_ns = 8.695;
+  real sensor_period_ns = 17.37;
+  real sensor_phase_ns = 0.0;
+  real ctrl_delay_ns = 0.3;              // ctrl_clk rises this long after every other core_clk rise
+
+  logic core_clk = 0;
+  logic ctrl_clk = 0;
+  logic sensor_clk = 0;
+  logic core_rst_n = 0;
+  logic ctrl_rst_n = 0;
+  logic sensor_rst_n = 0;
+
+  // PORTS
+  logic        sensor_valid;
+  logic [11:0] sensor_pixel0;
+  logic [11:0] sensor_pixel1;
+  logic        sensor_line_start;
+  logic        sensor_slice_start;
+  logic [3:0]  sensor_bin;
+  logic        dma_cmd_valid;
+  logic        dma_cmd_ready;
+  logic        dma_cmd_end;
+  logic [3:0]  dma_cmd_bin;
+  logic [10:0] dma_cmd_tiles;
+  logic        dma_rd_valid;
+  logic        dma_rd_ready;
+  logic [63:0] dma_rd_data;
+  logic        dma_rd_first;
+  logic        dma_wr_valid;
+  logic        dma_wr_ready;
+  logic [63:0] dma_wr_data;
+  logic        dma_wr_last;
+  logic        axi_awvalid;
+  logic        axi_awready;
+  logic [11:0] axi_awaddr;
+  logic        axi_wvalid;
+  logic        axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0]  axi_wstrb;
+  logic        axi_bvalid;
+  logic        axi_bready;
+  logic [1:0]  axi_bresp;
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [11:0] axi_araddr;
+  logic        axi_rvalid;
+  logic        axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic        irq;
+  logic        scan_en = 0;
+  logic        scan_mode = 0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  mca dut (.*);
+
+  mca_tb_sensor u_sensor (.*);
+
+  mca_tb_dma u_dma (.*);
+
+  mca_tb_axi u_axi (.*);
+
+  // RUN SETTINGS
+  string  test = "workload";
+  string  case_name = "";
+  int     seed = 1;
+  int     check_blocks = 0;
+  int     extra_pairs_row = 3;
+  longint timeout_cycles = 0;
+  longint core_cycle = 0;
+  case_params_t params [2];
+
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL: %s at cycle %0d", message, core_cycle);
+    $error("%s", message);
+    $finish;
+  endtask
+
+  // CLOCK GENERATORS
+  // Edges are placed at absolute times so that rounding to the time precision does not accumulate.
+  task automatic run_core_clock();
+    longint half;
+    half = 0;
+    forever begin
+      half++;
+      #(half * period_ns / 2.0 - $realtime);
+      core_clk = ~core_clk;
+    end
+  endtask
+
+  task automatic run_ctrl_clock();
+    longint half;
+    half = 0;
+    forever begin
+      #((half + 0.5) * period_ns + ctrl_delay_ns - $realtime);
+      ctrl_clk = (half % 2 == 0);
+      half++;
+    end
+  endtask
+
+  task automatic run_sensor_clock();
+    longint half;
+    half = 0;
+    forever begin
+      #(sensor_phase_ns + half * sensor_period_ns / 2.0 - $realtime);
+      sensor_clk = (half % 2 == 0);
+      half++;
+    end
+  endtask
+
+  // WATCHDOG
+  initial begin
+    wait (timeout_cycles > 0);
+    wait (core_cycle >= timeout_cycles);
+    fail($sformatf("watchdog, run %s exceeded %0d core cycles", test, timeout_cycles));
+  end
+
+  // PORTS IN RESET
+  // A reset port is taken through two flops, so the ports behind it are judged from the fourth edge
+  // after it falls until the third edge after it rises.
+  int core_low_edges = 0;
+  int core_high_edges = 100;
+  int core_last_low_run = 0;
+  int ctrl_low_edges = 0;
+  int ctrl_high_edges = 100;
+  int ctrl_last_low_run = 0;
+
+  function automatic bit judged_in_reset(int low_edges, int high_edges, int last_low_run);
+    return low_edges >= 4 || (high_edges >= 1 && high_edges <= 3 && last_low_run >= 4);
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_low_edges = core_low_edges + 1;
+      core_high_edges = 0;
+    end else begin
+      if (core_high_edges == 0)
+        core_last_low_run = core_low_edges;
+      core_high_edges = core_high_edges + 1;
+      core_low_edges = 0;
+    end
+    if (judged_in_reset(core_low_edges, core_high_edges, core_last_low_run) &&
+        (dma_rd_ready !== 0 || dma_wr_valid !== 0 || dma_cmd_valid !== 0))
+      fail($sformatf("DMA port active during core reset: dma_rd_ready %b dma_wr_valid %b dma_cmd_valid %b",
+                     dma_rd_ready, dma_wr_valid, dma_cmd_valid));
+    if (judged_in_reset(core_low_edges, core_high_edges, core_last_low_run) &&
+        (dma_cmd_end !== 0 || dma_cmd_bin !== 0 || dma_cmd_tiles !== 0 || dma_wr_last !== 0))
+      fail($sformatf("DMA interface not cleared during core reset: dma_cmd_end %b dma_cmd_bin %h dma_cmd_tiles %h dma_wr_last %b",
+                     dma_cmd_end, dma_cmd_bin, dma_cmd_tiles, dma_wr_last));
+  end
+
+  always @(posedge ctrl_clk) begin
+    if (!ctrl_rst_n) begin
+      ctrl_low_edges = ctrl_low_edges + 1;
+      ctrl_high_edges = 0;
+    end else begin
+      if (ctrl_high_edges == 0)
+        ctrl_last_low_run = ctrl_low_edges;
+      ctrl_high_edges = ctrl_high_edges + 1;
+      ctrl_low_edges = 0;
+    end
+    if (judged_in_reset(ctrl_low_edges, ctrl_high_edges, ctrl_last_low_run) &&
+        (axi_awready !== 0 || axi_wready !== 0 || axi_arready !== 0 || axi_bvalid !== 0 || axi_rvalid !== 0 ||
+         irq !== 0))
+      fail($sformatf("AXI port or irq active during control reset: awready %b wready %b arready %b bvalid %b rvalid %b irq %b",
+                     axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, irq));
+    if (judged_in_reset(ctrl_low_edges, ctrl_high_edges, ctrl_last_low_run) &&
+        (axi_bresp !== 0 || axi_rresp !== 0 || axi_rdata !== 0))
+      fail($sformatf("AXI slave not cleared during control reset: bresp %b rresp %b rdata %h", axi_bresp, axi_rresp,
+                     axi_rdata));
+  end
+
+  // INTERRUPT WITH NOTHING ENABLED
+  logic [4:0] irq_enable_shadow = '0;
+  int         irq_enable_quiet = 0;
+
+  always @(negedge ctrl_rst_n)
+    irq_enable_shadow = '0;
+
+  always @(posedge ctrl_clk) begin
+    irq_enable_quiet <= (irq_enable_shadow == 0) ? irq_enable_quiet + 1 : 0;
+    if (ctrl_rst_n && ctrl_high_edges > 4 && irq_enable_quiet > 4 && irq !== 0)
+      fail("irq high while IRQ_ENABLE is zero");
+  end
+
+  // CASES
+  // reference texture values
+  task automatic check_texture();
+    if (texture(1, 0, 0) != 'h7EB || texture(1, -1, -1) != 'h9C4 || texture(2, 511, 639) != 'h5F4 ||
+        texture(7, -20, 700) != 'h1BB)
+      fail("texture function disagrees with the values given with the cases");
+  endtask
+
+  task automatic load_case(input int index, input string name);
+    logic [31:0] words [18];
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    foreach (words[k])
+      words[k] = 'x;
+    $readmemh({folder, "params.hex"}, words);
+    if ($isunknown(words[16]))
+      fail({"cannot read ", folder, "params.hex"});
+    params[index].seed = words[0];
+    params[index].kind = $signed(words[1]);
+    params[index].level = $signed(words[2]);
+    params[index].mx = $signed(words[3]);
+    params[index].my = $signed(words[4]);
+    params[index].sx = $signed(words[5]);
+    params[index].sy = $signed(words[6]);
+    params[index].altx = $signed(words[7]);
+    params[index].bin = $signed(words[8]);
+    params[index].alpha = $signed(words[9]);
+    params[index].start_vx = $signed(words[10]);
+    params[index].start_vy = $signed(words[11]);
+    params[index].threshold = $signed(words[12]);
+    params[index].init = $signed(words[13]);
+    params[index].line_clocks = $signed(words[14]);
+    params[index].blank_lines = $signed(words[15]);
+    params[index].blocks = $signed(words[16]);
+    if (params[index].blocks > MAX_CHECKED_TILES)
+      fail($sformatf("case %s has more blocks than the bench holds", name));
+    u_dma.cases[index] = params[index];
+    u_dma.load_expected(index, {folder, "expected.hex"});
+    $display("case %s: seed %0d kind %0d level %0d motion (%0d, %0d) scale (%0d, %0d) alternate %0d bin %0d alpha %0d start (%0d, %0d) threshold %0d init %0d line %0d clocks, %0d blank lines, %0d blocks",
+             name, params[index].seed, params[index].kind, params[index].level, params[index].mx, params[index].my,
+             params[index].sx, params[index].sy, params[index].altx, params[index].bin, params[index].alpha,
+             params[index].start_vx, params[index].start_vy, params[index].threshold, params[index].init,
+             params[index].line_clocks, params[index].blank_lines, params[index].blocks);
+  endtask
+
+  function automatic int blocks_to_check(int index);
+    return (check_blocks > 0 && check_blocks < params[index].blocks) ? check_blocks : params[index].blocks;
+  endfunction
+
+  // REGISTER ACCESS
+  function automatic int register_index(logic [11:0] address);
+    return int'(address[11:2]);
+  endfunction
+
+  // The shadow of IRQ_ENABLE takes the union of the old and new values while a write is under way.
+  task automatic write_strobe(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    logic [1:0] response;
+    bit enable_write;
+    enable_write = register_index(address) == register_index(REG_IRQ_ENABLE) && strobe[0];
+    if (enable_write)
+      irq_enable_shadow = irq_enable_shadow | data[4:0];
+    u_axi.write(address, data, strobe, response);
+    if (enable_write && response === RESP_OKAY)
+      irq_enable_shadow = data[4:0];
+    if (response !== RESP_OKAY)
+      fail($sformatf("write to 0x%03h answered %b", address, response));
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    write_strobe(address, data, 4'hF);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    u_axi.read(address, data, response);
+    if (response !== RESP_OKAY)
+      fail($sformatf("read of 0x%03h answered %b", address, response));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                                 input string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register 0x%03h reads %08h, expected %08h under mask %08h", what, address, data, value, mask));
+  endtask
+
+  task automatic read_status(output logic [4:0] status);
+    logic [31:0] data;
+    read_register(REG_STATUS, data);
+    status = data[4:0];
+  endtask
+
+  task automatic clear_status();
+    write_register(REG_STATUS, 32'h1F);
+  endtask
+
+  task automatic expect_status_bit(input int bit_index, input bit value, input string what);
+    logic [4:0] status;
+    read_status(status);
+    if (status[bit_index] !== value)
+      fail($sformatf("%s: STATUS %05b, bit %0d should be %0d", what, status, bit_index, value));
+  endtask
+
+  task automatic expect_no_overrun(input string what);
+    expect_status_bit(STATUS_OVERRUN, 0, {what, ", OVERRUN must stay clear"});
+  endtask
+
+  task automatic program_bin(input case_params_t p, input int bin, input int alpha);
+    case_params_t copy;
+    copy = p;
+    copy.alpha = alpha;
+    write_register(REG_BIN_CFG + 12'(4 * bin), bin_config_word(copy));
+  endtask
+
+  task automatic program_case(input case_params_t p, input int bin);
+    logic [31:0] init;
+    program_bin(p, bin, p.alpha);
+    write_register(REG_THRESHOLD, 32'(p.threshold));
+    read_register(REG_INIT, init);
+    init[bin] = (p.init != 0);
+    write_register(REG_INIT, init);
+    write_register(REG_CTRL, 32'h1);
+    expect_register(REG_BIN_CFG + 12'(4 * bin), 32'h1F_FFFF, bin_config_word(p), "BIN_CFG as programmed");
+    expect_register(REG_THRESHOLD, 32'hFFFF, 32'(p.threshold), "THRESHOLD as programmed");
+    expect_register(REG_INIT, 32'h3FF, init, "INIT as programmed");
+    expect_register(REG_CTRL, 32'h1, 32'h1, "CTRL as programmed");
+  endtask
+
+  // RESETS
+  realtime reset_asserted_at = 0;
+
+  task automatic assert_resets(input bit core, input bit ctrl, input bit sensor);
+    if (core)
+      core_rst_n = 0;
+    if (ctrl)
+      ctrl_rst_n = 0;
+    if (sensor)
+      sensor_rst_n = 0;
+    reset_asserted_at = $realtime;
+  endtask
+
+  task automatic release_resets(input bit core, input bit ctrl, input bit sensor);
+    if (reset_asserted_at + 16.0 * period_ns > $realtime)
+      #(reset_asserted_at + 16.0 * period_ns - $realtime);
+    if (core)
+      core_rst_n = 1;
+    if (ctrl)
+      ctrl_rst_n = 1;
+    if (sensor)
+      sensor_rst_n = 1;
+  endtask
+
+  task automatic hold_resets(input bit core, input bit ctrl, input bit sensor);
+    assert_resets(core, ctrl, sensor);
+    release_resets(core, ctrl, sensor);
+  endtask
+
+  // first access after a reset
+  task automatic access_after_reset(input bit sensor_pair);
+    logic [31:0] data;
+    logic [1:0] response;
+    fork
+      begin
+        @(posedge ctrl_clk);
+        u_axi.read(REG_ID, data, response);
+        if (response !== RESP_OKAY || data !== ID_VALUE)
+          fail($sformatf("read of ID in the first cycle after a reset gives %08h, %b", data, response));
+      end
+      u_dma.offer_stray();
+      if (sensor_pair)
+        u_sensor.send_stray(1, 0, 0);
+    join
+  endtask
+
+  task automatic power_up();
+    int offset_ps;
+    offset_ps = $urandom_range(0, int'(period_ns * 1000.0));
+    fork
+      u_sensor.send_stray(4, 1, 0);
+      u_dma.offer_stray();
+    join_none
+    #(16.0 * period_ns + offset_ps / 1000.0);
+    core_rst_n = 1;
+    ctrl_rst_n = 1;
+    sensor_rst_n = 1;
+    access_after_reset(1);
+    repeat (8)
+      @(posedge core_clk);
+    if (u_dma.stray_taken == 0)
+      fail("the fetch beat offered during power-up reset was not taken");
+  endtask
+
+  // SENSOR
+  // A short row carries 8 pairs in a line of 40 clocks, so the lines after it come early. A long
+  // row carries 8 pairs beyond the 320th, which the block drops.
+  task automatic send_rows(input case_params_t p, input int bin, input int first_row, input int last_row,
+                           input bit marker, input int short_row, input int long_row = -1, input int short_count = 1);
+    for (int row = first_row; row <= last_row; row++) begin
+      if (row >= short_row && row < short_row + short_count)
+        u_sensor.send_line(p, row, marker && row == 0, bin, 8, 40);
+      else if (row == long_row)
+        u_sensor.send_line(p, row, marker && row == 0, bin, PAIRS_PER_LINE + 8, p.line_clocks);
+      else
+        u_sensor.send_line(p, row, marker && row == 0, bin, PAIRS_PER_LINE, p.line_clocks);
+    end
+  endtask
+
+  task automatic send_blank(input case_params_t p);
+    u_sensor.idle(p.blank_lines * p.line_clocks);
+  endtask
+
+  // WAITING FOR TILES
+  task automatic wait_tiles(input int plan, input int tiles, input longint limit, input string what);
+    longint start;
+    start = core_cycle;
+    while (u_dma.written_tiles(u_dma.slice_of_plan(plan)) < tiles) begin
+      @(posedge core_clk);
+      if (core_cycle - start > limit)
+        fail($sformatf("%s: %0d of %0d tiles written back after %0d cycles", what,
+                       u_dma.written_tiles(u_dma.slice_of_plan(plan)), tiles, limit));
+    end
+  endtask
+
+  task automatic wait_end(input int plan, input longint limit, input string what);
+    longint start;
+    int s;
+    start = core_cycle;
+    forever begin
+      s = u_dma.slice_of_plan(plan);
+      if (s >= 0 && u_dma.ended[s])
+        break;
+      @(posedge core_clk);
+      if (core_cycle - start > limit)
+        fail($sformatf("%s: no end command after %0d cycles", what, limit));
+    end
+  endtask
+
+  task automatic wait_start(input int plan, input longint limit, input string what);
+    longint start;
+    start = core_cycle;
+    while (u_dma.slice_of_plan(plan) < 0) begin
+      @(posedge core_clk);
+      if (core_cycle - start > limit)
+        fail($sformatf("%s: no start command after %0d cycles", what, limit));
+    end
+  endtask
+
+  function automatic longint slice_cycles(case_params_t p, int blocks);
+    return longint'(2 * p.line_clocks) * (24 + 16 * ((blocks + BLOCKS_PER_BAND - 1) / BLOCKS_PER_BAND)) + 20000;
+  endfunction
+
+  // FIGURES AND CLOSING CHECKS
+  task automatic report_latency();
+    logic [31:0] data;
+    read_register(REG_LATENCY, data);
+    $display("FIGURE latency_cycles %0d", data[7:0]);
+    if (data[7:0] > LATENCY_LIMIT)
+      fail($sformatf("latency %0d cycles is over the limit of %0d", data[7:0], LATENCY_LIMIT));
+    if (data[7:0] != SPECIFIED_LATENCY)
+      fail($sformatf("latency %0d cycles, the specification gives exactly %0d", data[7:0], SPECIFIED_LATENCY));
+  endtask
+
+  task automatic check_progress(input int plan, input int overrun_blocks);
+    logic [31:0] data;
+    int tiles_before;
+    int tiles_after;
+    int s;
+    s = u_dma.slice_of_plan(plan);
+    tiles_before = u_dma.written_tiles(s);
+    read_register(REG_PROGRESS, data);
+    tiles_after = u_dma.written_tiles(s);
+    if (int'(data[10:0]) < tiles_before - 1 || int'(data[10:0]) > tiles_after)
+      fail($sformatf("PROGRESS gives %0d tiles written back, the DMA saw %0d to %0d", data[10:0], tiles_before, tiles_after));
+    if (overrun_blocks >= 0 && int'(data[26:16]) != overrun_blocks)
+      fail($sformatf("PROGRESS gives %0d overrun blocks, %0d tiles came back unchanged", data[26:16], overrun_blocks));
+    $display("PROGRESS: %0d tiles written back, %0d overrun blocks", data[10:0], data[26:16]);
+  endtask
+
+  task automatic report_intervals(input int blocks, input bit figure);
+    longint total;
+    longint count;
+    longint band_lag;
+    longint worst_lag;
+    longint interval;
+    longint whole;
+    real mean;
+    real per_block;
+    total = 0;
+    count = 0;
+    worst_lag = 0;
+    for (int band = 0; band * BLOCKS_PER_BAND < blocks; band++) begin
+      band_lag = 0;
+      for (int bx = 0; bx + 1 < BLOCKS_PER_BAND && band * BLOCKS_PER_BAND + bx + 1 < blocks; bx++) begin
+        interval = u_dma.tile_first_beat[band * BLOCKS_PER_BAND + bx + 1] - u_dma.tile_first_beat[band * BLOCKS_PER_BAND + bx];
+        total += interval;
+        count++;
+        band_lag += interval - BLOCK_CYCLES_LIMIT;
+      end
+      $display("band %0d: first write-back at cycle %0d, %0d cycles behind a block every 256 cycles", band,
+               u_dma.tile_first_beat[band * BLOCKS_PER_BAND], band_lag);
+      if (band_lag > worst_lag)
+        worst_lag = band_lag;
+    end
+    mean = (count > 0) ? real'(total) / real'(count) : 0.0;
+    if (figure) begin
+      $display("FIGURE block_cycles %0.2f", mean);
+      whole = u_dma.tile_first_beat[blocks - 1] - u_dma.tile_first_beat[0] + BLOCK_CYCLES_LIMIT;
+      per_block = real'(whole) / real'(blocks);
+      $display("whole run: %0d cycles for %0d blocks from the first write-back of block 0, %0.1f cycles a block, %0.3f pixels a cycle",
+               whole, blocks, per_block, 256.0 / per_block);
+      $display("slice rate at this pace: %0.1f slices/s (1,280 blocks at %0.3f ns)",
+               1.0e9 / (per_block * 1280.0 * period_ns), period_ns);
+      if (mean > BLOCK_CYCLES_LIMIT)
+        fail($sformatf("mean block interval inside bands %0.2f cycles is over %0d", mean, BLOCK_CYCLES_LIMIT));
+    end else begin
+      $display("mean block interval inside bands %0.2f cycles, largest band lag %0d cycles", mean, worst_lag);
+    end
+  endtask
+
+  task automatic finish_pass();
+    $display("FIGURE cycles %0d", core_cycle);
+    $display("run %s: %0d slices, %0d commands, %0d fetch beats dropped, %0d stray beats taken", test, u_dma.slices,
+             u_dma.commands, u_dma.beats_dropped, u_dma.stray_taken);
+    if (u_dma.plan.size() > 0)
+      fail($sformatf("%0d slice markers never got a start command", u_dma.plan.size()));
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // TEST: ONE CASE
+  task automatic test_case(input bit stalls);
+    case_params_t p;
+    int plan;
+    int blocks;
+    load_case(0, case_name);
+    p = params[0];
+    blocks = blocks_to_check(0);
+    if (stalls) begin
+      u_dma.fetch_stall_percent = 20;
+      u_dma.write_stall_percent = 20;
+      u_dma.command_stall_percent = 30;
+      u_dma.last_beat_delay = 40;
+      u_dma.write_hold_slice = 0;
+      u_dma.write_hold_tile = 36;
+      u_dma.write_hold_beat = 10;
+      u_dma.write_hold_cycles = 320;
+    end
+    program_case(p, p.bin);
+    write_register(REG_IRQ_ENABLE, 32'h1F);
+    plan = u_dma.expect_slice(p.bin, 0, CHECK_EXACT, blocks);
+    u_dma.timed_plan = plan;
+    fork
+      send_rows(p, p.bin, 0, 511, 1, -1, extra_pairs_row);
+    join_none
+    for (int band = 0; band * BLOCKS_PER_BAND < blocks; band++) begin
+      wait_tiles(plan, (band + 1) * BLOCKS_PER_BAND < blocks ? (band + 1) * BLOCKS_PER_BAND : blocks,
+                 slice_cycles(p, (band + 1) * BLOCKS_PER_BAND), "case slice");
+      $display("cycle %0d: %0d tiles written back and checked", core_cycle, u_dma.written_tiles(u_dma.slice_of_plan(plan)));
+      expect_no_overrun("case slice");
+    end
+    if (stalls && u_dma.write_hold_start < 0)
+      fail("the long write-back stall never started");
+    if (stalls && blocks > 40 && u_dma.tile_first_beat[40] >= 0 && u_dma.tile_fetched[40] >= 0)
+      $display("tile 40 fetched at cycle %0d, written back from cycle %0d", u_dma.tile_fetched[40], u_dma.tile_first_beat[40]);
+    report_intervals(blocks, test == "workload");
+    report_latency();
+    check_progress(plan, 0);
+    finish_pass();
+  endtask
+
+  // TEST: CONTROL RESET AND ALPHA WRITE IN MID-SLICE
+  task automatic test_control_reset();
+    case_params_t p;
+    case_params_t changed;
+    int plan;
+    int blocks;
+    int s;
+    load_case(0, case_name);
+    p = params[0];
+    blocks = blocks_to_check(0);
+    program_case(p, p.bin);
+    write_register(REG_IRQ_ENABLE, 32'h1F);
+    plan = u_dma.expect_slice(p.bin, 0, CHECK_EXACT, blocks);
+    u_dma.timed_plan = plan;
+    fork
+      send_rows(p, p.bin, 0, 511, 1, -1);
+    join_none
+
+    // new alpha and start vector while the slice runs
+    wait_tiles(plan, 10, slice_cycles(p, 10), "alpha write");
+    changed = p;
+    changed.alpha = p.alpha ^ 8'h55;
+    changed.start_vx = p.start_vx + 7;
+    changed.start_vy = p.start_vy - 3;
+    write_register(REG_BIN_CFG + 12'(4 * p.bin), bin_config_word(changed));
+    $display("cycle %0d: BIN_CFG[%0d] rewritten in mid-slice", core_cycle, p.bin);
+
+    // Control reset just after a write-back begins, about 180 cycles ahead of the next block
+    // start, so that THRESHOLD is written again before any block samples it.
+    s = u_dma.slice_of_plan(plan);
+    wait_tiles(plan, 45, slice_cycles(p, 46), "control reset");
+    while (u_dma.written_beats[s] < 45 * BEATS_PER_TILE + 1)
+      @(posedge core_clk);
+    $display("cycle %0d: control reset in mid-slice", core_cycle);
+    hold_resets(0, 1, 0);
+    access_after_reset(0);
+    expect_register(REG_THRESHOLD, 32'hFFFF, 32'h0, "THRESHOLD after control reset");
+    write_register(REG_THRESHOLD, 32'(p.threshold));
+    expect_register(REG_CTRL, 32'h1, 32'h0, "CTRL after control reset");
+    expect_register(REG_STATUS, 32'h1F, 32'h0, "STATUS after control reset");
+    expect_register(REG_IRQ_ENABLE, 32'h1F, 32'h0, "IRQ_ENABLE after control reset");
+    expect_register(REG_INIT, 32'h3FF, 32'h0, "INIT after control reset");
+    expect_register(REG_BIN_CFG + 12'(4 * p.bin), 32'h1F_FFFF, 32'h0, "BIN_CFG after control reset");
+    write_register(REG_CTRL, 32'h1);
+    write_register(REG_IRQ_ENABLE, 32'h1F);
+    program_bin(changed, p.bin, changed.alpha);
+
+    wait_tiles(plan, blocks, slice_cycles(p, blocks), "slice after control reset");
+    $display("cycle %0d: %0d tiles checked across the alpha write and the control reset", core_cycle, blocks);
+    expect_no_overrun("control reset");
+    report_intervals(blocks, 0);
+    report_latency();
+    check_progress(plan, 0);
+    finish_pass();
+  endtask
+
+  // TEST: SLICE MARKER EARLY
+  // Slice A, an INIT slice of another bin at the start vector (-64, -8), ends after 32 rows and
+  // the next marker comes at line period 40. Its tiles show the warp at the top and left edges.
+  task automatic test_truncate();
+    case_params_t p;
+    case_params_t corner;
+    int bin_a;
+    int plan_a;
+    int plan_b;
+    int blocks;
+    int s;
+    load_case(0, case_name);
+    p = params[0];
+    blocks = blocks_to_check(0);
+    bin_a = (p.bin + 3) % 10;
+    corner = p;
+    corner.start_vx = -64;
+    corner.start_vy = -8;
+    corner.init = 1;
+    params[1] = corner;
+    u_dma.cases[1] = corner;
+    program_case(p, p.bin);
+    program_case(corner, bin_a);
+    write_register(REG_IRQ_ENABLE, 32'h1F);
+    plan_a = u_dma.expect_slice(bin_a, 1, CHECK_INIT, TILES_PER_SLICE);
+    plan_b = u_dma.expect_slice(p.bin, 0, CHECK_EXACT, blocks);
+    u_dma.timed_plan = plan_b;
+    fork
+      begin
+        send_rows(p, bin_a, 0, 31, 1, -1);
+        send_blank(p);
+        send_rows(p, p.bin, 0, 511, 1, -1);
+      end
+    join_none
+
+    wait_end(plan_a, slice_cycles(p, 80), "truncated slice");
+    s = u_dma.slice_of_plan(plan_a);
+    $display("cycle %0d: truncated slice ended with %0d tiles", core_cycle, u_dma.end_tiles[s]);
+    if (u_dma.end_tiles[s] < BLOCKS_PER_BAND)
+      fail($sformatf("truncated slice wrote back %0d tiles, band 0 had all its rows", u_dma.end_tiles[s]));
+    expect_status_bit(STATUS_TRUNCATED, 1, "slice marker at line period 40");
+    expect_status_bit(STATUS_SLICE_DONE, 1, "end command of a truncated slice");
+    expect_no_overrun("truncated slice");
+    clear_status();
+
+    wait_tiles(plan_b, blocks, slice_cycles(p, blocks) + 40 * 720, "slice after the truncated one");
+    $display("cycle %0d: %0d tiles of the next slice checked, %0d beats of the truncated slice dropped after its end",
+             core_cycle, blocks, u_dma.dropped_after_end[s]);
+    if (u_dma.dropped_after_end[s] == 0)
+      fail("the fetch beat on offer at the end command of the truncated slice was not taken");
+    expect_status_bit(STATUS_TRUNCATED, 0, "slice after the truncated one");
+    expect_no_overrun("slice after the truncated one");
+    report_intervals(blocks, 0);
+    report_latency();
+    check_progress(plan_b, 0);
+    finish_pass();
+  endtask
+
+  // TEST: WHOLE SLICE
+  // A whole INIT slice at the start vector (64, 8) with two rows beyond the 512th, then the next
+  // slice of the same bin after the blank lines. The bin's settings are written in mid-slice, so
+  // the last band, which runs while the next slice's rows arrive, must keep the copied ones and
+  // the next slice must take the new ones.
+  task automatic test_whole_slice();
+    case_params_t p;
+    case_params_t corner;
+    int plan_a;
+    int plan_b;
+    int blocks;
+    int s;
+    load_case(0, case_name);
+    p = params[0];
+    blocks = blocks_to_check(0);
+    corner = p;
+    corner.start_vx = 64;
+    corner.start_vy = 8;
+    corner.init = 1;
+    params[1] = corner;
+    u_dma.cases[1] = corner;
+    program_case(corner, p.bin);
+    write_register(REG_IRQ_ENABLE, 32'h1F);
+    plan_a = u_dma.expect_slice(p.bin, 1, CHECK_INIT, TILES_PER_SLICE);
+    plan_b = u_dma.expect_slice(p.bin, 0, CHECK_EXACT, blocks);
+    u_dma.timed_plan = plan_b;
+    fork
+      begin
+        send_rows(p, p.bin, 0, 513, 1, -1);
+        send_blank(p);
+        send_rows(p, p.bin, 0, 511, 1, -1);
+      end
+    join_none
+    wait_start(plan_a, 4 * p.line_clocks, "whole slice");
+    repeat (16)
+      @(posedge core_clk);
+    expect_register(REG_INIT, 32'h3FF, 32'h0, "INIT after the whole slice started");
+    wait_tiles(plan_a, 600, slice_cycles(p, 600), "whole slice");
+    program_bin(p, p.bin, p.alpha);
+    $display("cycle %0d: BIN_CFG[%0d] written in mid-slice", core_cycle, p.bin);
+    wait_tiles(plan_a, TILES_PER_SLICE - 40, slice_cycles(p, TILES_PER_SLICE), "whole slice");
+    expect_no_overrun("whole slice");
+    wait_end(plan_a, 40 * 720, "whole slice");
+    s = u_dma.slice_of_plan(plan_a);
+    $display("cycle %0d: whole slice ended with %0d tiles, next slice started at cycle %0d", core_cycle,
+             u_dma.end_tiles[s], u_dma.slice_of_plan(plan_b) >= 0 ? u_dma.start_cycle[u_dma.slice_of_plan(plan_b)] : -1);
+    if (u_dma.end_tiles[s] != TILES_PER_SLICE)
+      fail($sformatf("whole slice ended with %0d tiles", u_dma.end_tiles[s]));
+    expect_status_bit(STATUS_SLICE_DONE, 1, "end of a whole slice");
+    expect_status_bit(STATUS_TRUNCATED, 0, "end of a whole slice");
+    expect_no_overrun("end of a whole slice");
+    wait_tiles(plan_b, blocks, slice_cycles(p, blocks), "slice after a whole slice");
+    $display("cycle %0d: %0d tiles of the next slice checked", core_cycle, blocks);
+    expect_no_overrun("slice after a whole slice");
+    report_intervals(blocks, 0);
+    report_latency();
+    check_progress(plan_b, 0);
+    finish_pass();
+  endtask
+
+  // TEST: INIT
+  task automatic test_init();
+    case_params_t p;
+    int plan;
+    int blocks;
+    int other;
+    load_case(0, case_name);
+    p = params[0];
+    blocks = blocks_to_check(0);
+    other = (p.bin + 5) % 10;
+    write_register(REG_INIT, 32'(1 << other));
+    program_case(p, p.bin);
+    expect_register(REG_INIT, 32'h3FF, 32'((1 << other) | (int'(p.init != 0) << p.bin)), "INIT before the slice");
+    plan = u_dma.expect_slice(p.bin, 0, CHECK_EXACT, blocks);
+    u_dma.timed_plan = plan;
+    fork
+      send_rows(p, p.bin, 0, 511, 1, -1);
+    join_none
+    wait_start(plan, 4 * p.line_clocks, "init slice");
+    repeat (16)
+      @(posedge core_clk);
+    expect_register(REG_INIT, 32'h3FF, 32'(1 << other), "INIT after the slice started");
+    wait_tiles(plan, blocks, slice_cycles(p, blocks), "init slice");
+    $display("cycle %0d: %0d tiles checked", core_cycle, blocks);
+    expect_no_overrun("init slice");
+    report_intervals(blocks, 0);
+    report_latency();
+    check_progress(plan, 0);
+    finish_pass();
+  endtask
+
+  // TEST: OVERRUN
+  // Rows 42 and 43 carry 8 pairs in 40 sensor clocks each, so row 44 and every later row come 1,280
+  // core cycles early and the last blocks of band 1 lose their top window rows. Bands 0 and 1 are
+  // checked; the short rows lie in band 2's windows and are stale there.
+  task automatic test_overrun();
+    case_params_t p;
+    int plan;
+    int s;
+    logic [4:0] status;
+    longint row_48_cycle;
+    load_case(0, case_name);
+    p = params[0];
+    program_case(p, p.bin);
+    write_register(REG_IRQ_ENABLE, 32'h1F);
+    plan = u_dma.expect_slice(p.bin, 0, CHECK_EXACT_OR_UNCHANGED, 2 * BLOCKS_PER_BAND);
+    u_dma.timed_plan = plan;
+    row_48_cycle = -1;
+    fork
+      send_rows(p, p.bin, 0, 511, 1, 42, -1, 2);
+      begin
+        wait (u_sensor.current_row == 48);
+        row_48_cycle = core_cycle;
+        $display("cycle %0d: row 48 starts at the sensor pins", core_cycle);
+      end
+    join_none
+    wait_tiles(plan, BLOCKS_PER_BAND, slice_cycles(p, BLOCKS_PER_BAND), "band 0");
+    s = u_dma.slice_of_plan(plan);
+    if (u_dma.unchanged_tiles[s] != 0)
+      fail($sformatf("%0d tiles of band 0 came back unchanged", u_dma.unchanged_tiles[s]));
+    expect_no_overrun("band 0, before the early lines");
+    wait_tiles(plan, 2 * BLOCKS_PER_BAND, slice_cycles(p, 2 * BLOCKS_PER_BAND), "band 1");
+    $display("cycle %0d: bands 0 and 1 checked, %0d tiles of band 1 unchanged", core_cycle, u_dma.unchanged_tiles[s]);
+
+    // The workload moves every block by (3, 1), so every centre of band 1 is one row down, its
+    // top window row is 15 and the warp test fires once the writer is past row 47. The warp of a
+    // block starts between 38 and 6 cycles before its first write-back beat by the specified
+    // latency, and a row reaches the writer a few cycles after its first pair; 64 cycles on each
+    // side cover both.
+    for (int n = BLOCKS_PER_BAND; n < 2 * BLOCKS_PER_BAND; n++) begin
+      if (row_48_cycle >= 0 && row_48_cycle + 64 < u_dma.tile_first_beat[n] - 64 && !u_dma.tile_unchanged[n])
+        fail($sformatf("block %0d first written back in cycle %0d, its warp started well after row 48 reached the sensor pins in cycle %0d, but it was accumulated",
+                       n, u_dma.tile_first_beat[n], row_48_cycle));
+    end
+    if (u_dma.unchanged_tiles[s] == 0)
+      fail("the early lines overwrote rows in use but no tile came back unchanged");
+    expect_status_bit(STATUS_OVERRUN, 1, "early lines");
+    read_status(status);
+    check_irq_each_enable(status, "OVERRUN");
+    check_progress(plan, u_dma.unchanged_tiles[s]);
+    report_latency();
+    finish_pass();
+  endtask
+
+  // TEST: REGISTERS
+  task automatic check_reset_values(input string what);
+    expect_register(REG_CTRL, 32'h1, 32'h0, what);
+    expect_register(REG_STATUS, 32'h1F, 32'h0, what);
+    expect_register(REG_IRQ_ENABLE, 32'h1F, 32'h0, what);
+    expect_register(REG_THRESHOLD, 32'hFFFF, 32'h0, what);
+    expect_register(REG_INIT, 32'h3FF, 32'h0, what);
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, what);
+    for (int b = 0; b < 10; b++)
+      expect_register(REG_BIN_CFG + 12'(4 * b), 32'h1F_FFFF, 32'h0, what);
+  endtask
+
+  task automatic check_irq(input string what);
+    logic [31:0] status;
+    logic [31:0] enable;
+    read_register(REG_STATUS, status);
+    read_register(REG_IRQ_ENABLE, enable);
+    repeat (4)
+      @(negedge ctrl_clk);
+    if (irq !== ((status[4:0] & enable[4:0]) != 0))
+      fail($sformatf("%s: irq %b with STATUS %05b and IRQ_ENABLE %05b", what, irq, status[4:0], enable[4:0]));
+  endtask
+
+  task automatic check_irq_each_enable(input logic [4:0] status, input string what);
+    for (int b = 0; b < 5; b++) begin
+      write_register(REG_IRQ_ENABLE, 32'(1 << b));
+      repeat (4)
+        @(negedge ctrl_clk);
+      if (irq !== status[b])
+        fail($sformatf("%s: irq %b with STATUS %05b and IRQ_ENABLE bit %0d alone", what, irq, status, b));
+    end
+    write_register(REG_IRQ_ENABLE, 32'h0);
+    repeat (4)
+      @(negedge ctrl_clk);
+    if (irq !== 0)
+      fail({what, ": irq high with IRQ_ENABLE zero"});
+  endtask
+
+  task automatic wait_status_bit(input int bit_index, input int limit, input string what);
+    logic [4:0] status;
+    for (int k = 0; k < limit; k++) begin
+      read_status(status);
+      if (status[bit_index])
+        return;
+      repeat (8)
+        @(posedge ctrl_clk);
+    end
+    fail($sformatf("%s: STATUS bit %0d never set", what, bit_index));
+  endtask
+
+  task automatic register_patterns();
+    logic [31:0] patterns [4];
+    patterns[0] = 32'hFFFF_FFFF;
+    patterns[1] = 32'hA5A5_5A5A;
+    patterns[2] = 32'h5A5A_A5A5;
+    patterns[3] = 32'h0000_0000;
+    foreach (patterns[k]) begin
+      write_register(REG_IRQ_ENABLE, patterns[k]);
+      expect_register(REG_IRQ_ENABLE, 32'h1F, patterns[k], "IRQ_ENABLE pattern");
+      write_register(REG_THRESHOLD, patterns[k]);
+      expect_register(REG_THRESHOLD, 32'hFFFF, patterns[k], "THRESHOLD pattern");
+      write_register(REG_INIT, patterns[k]);
+      expect_register(REG_INIT, 32'h3FF, patterns[k], "INIT pattern");
+      for (int b = 0; b < 10; b++) begin
+        write_register(REG_BIN_CFG + 12'(4 * b), patterns[k] ^ 32'(b * 32'h0001_0203));
+        expect_register(REG_BIN_CFG + 12'(4 * b), 32'h1F_FFFF, patterns[k] ^ 32'(b * 32'h0001_0203), "BIN_CFG pattern");
+      end
+    end
+    for (int b = 0; b < 10; b++)
+      expect_register(REG_BIN_CFG + 12'(4 * b), 32'h1F_FFFF, 32'(b * 32'h0001_0203), "BIN_CFG kept apart");
+
+    // CTRL.ENABLE stays low here so that no slice starts
+    write_register(REG_CTRL, 32'hFFFF_FFFE);
+    expect_register(REG_CTRL, 32'h1, 32'h0, "CTRL bit 0 written low");
+  endtask
+
+  task automatic register_strobes();
+    write_register(REG_THRESHOLD, 32'h0000_1234);
+    write_strobe(REG_THRESHOLD, 32'hFFFF_AB00, 4'b0010);
+    expect_register(REG_THRESHOLD, 32'hFFFF, 32'hAB34, "THRESHOLD byte 1 alone");
+    write_strobe(REG_THRESHOLD, 32'hFFFF_FFCD, 4'b0001);
+    expect_register(REG_THRESHOLD, 32'hFFFF, 32'hABCD, "THRESHOLD byte 0 alone");
+    write_strobe(REG_THRESHOLD, 32'h0000_0000, 4'b0000);
+    expect_register(REG_THRESHOLD, 32'hFFFF, 32'hABCD, "THRESHOLD with no byte strobed");
+    write_strobe(REG_THRESHOLD, 32'h0000_0000, 4'b1100);
+    expect_register(REG_THRESHOLD, 32'hFFFF, 32'hABCD, "THRESHOLD upper bytes strobed");
+    write_register(REG_BIN_CFG + 12'h00C, 32'h0000_0000);
+    write_strobe(REG_BIN_CFG + 12'h00C, 32'hFF1F_3C5A, 4'b0100);
+    expect_register(REG_BIN_CFG + 12'h00C, 32'h1F_FFFF, 32'h001F_0000, "BIN_CFG START_VY byte alone");
+    write_strobe(REG_BIN_CFG + 12'h00C, 32'hFF00_3C5A, 4'b1010);
+    expect_register(REG_BIN_CFG + 12'h00C, 32'h1F_FFFF, 32'h001F_3C00, "BIN_CFG bytes 1 and 3");
+    write_register(REG_INIT, 32'h0);
+    write_strobe(REG_INIT, 32'h0000_0355, 4'b0010);
+    expect_register(REG_INIT, 32'h3FF, 32'h300, "INIT byte 1 alone");
+    write_strobe(REG_INIT, 32'h0000_0055, 4'b0001);
+    expect_register(REG_INIT, 32'h3FF, 32'h355, "INIT byte 0 alone");
+    write_register(REG_INIT, 32'h0);
+    write_register(REG_THRESHOLD, 32'h0);
+    write_register(REG_BIN_CFG + 12'h00C, 32'h0);
+  endtask
+
+  task automatic register_addresses();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [11:0] unmapped [6];
+
+    // low address bits
+    for (int k = 1; k < 4; k++)
+      expect_register(REG_ID + 12'(k), 32'hFFFF_FFFF, ID_VALUE, "ID with low address bits set");
+    write_register(REG_THRESHOLD + 12'h3, 32'h0000_0777);
+    expect_register(REG_THRESHOLD + 12'h1, 32'hFFFF, 32'h0777, "THRESHOLD written and read with low address bits");
+
+    // read-only registers ignore writes
+    write_register(REG_ID, 32'h0);
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    write_register(REG_LATENCY, 32'hFF);
+    expect_register(REG_LATENCY, 32'hFF, 32'h0, "LATENCY after a write");
+    write_register(REG_PROGRESS, 32'h07FF_07FF);
+    expect_register(REG_PROGRESS, 32'h07FF_07FF, 32'h0, "PROGRESS after a write");
+
+    // unmapped addresses
+    unmapped[0] = 12'h020;
+    unmapped[1] = 12'h03C;
+    unmapped[2] = 12'h068;
+    unmapped[3] = 12'h0FC;
+    unmapped[4] = 12'h400;
+    unmapped[5] = 12'hFFC;
+    foreach (unmapped[k]) begin
+      u_axi.read(unmapped[k], data, response);
+      if (response !== RESP_SLVERR || data !== 32'h0)
+        fail($sformatf("read of unmapped 0x%03h gives %08h, response %b", unmapped[k], data, response));
+      u_axi.write(unmapped[k], 32'hFFFF_FFFF, 4'hF, response);
+      if (response !== RESP_SLVERR)
+        fail($sformatf("write to unmapped 0x%03h answered %b", unmapped[k], response));
+    end
+    expect_register(REG_CTRL, 32'h1, 32'h0, "CTRL after unmapped writes");
+    expect_register(REG_STATUS, 32'h1F, 32'h0, "STATUS after unmapped writes");
+    expect_register(REG_IRQ_ENABLE, 32'h1F, 32'h0, "IRQ_ENABLE after unmapped writes");
+    expect_register(REG_THRESHOLD, 32'hFFFF, 32'h0777, "THRESHOLD after unmapped writes");
+    expect_register(REG_INIT, 32'h3FF, 32'h0, "INIT after unmapped writes");
+    expect_register(REG_BIN_CFG + 12'h024, 32'h1F_FFFF, 32'(9 * 32'h0001_0203), "BIN_CFG[9] after unmapped writes");
+  endtask
+
+  task automatic register_handshakes();
+    logic [31:0] data;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    int read_cycle;
+    int write_cycle;
+
+    // address before data and data before address
+    u_axi.write_split(REG_THRESHOLD, 32'h0000_1111, 4'hF, 0, 3, write_response);
+    if (write_response !== RESP_OKAY)
+      fail("write with the address first");
+    expect_register(REG_THRESHOLD, 32'hFFFF, 32'h1111, "write with the address three cycles first");
+    u_axi.write_split(REG_THRESHOLD, 32'h0000_2222, 4'hF, 4, 0, write_response);
+    if (write_response !== RESP_OKAY)
+      fail("write with the data first");
+    expect_register(REG_THRESHOLD, 32'hFFFF, 32'h2222, "write with the data four cycles first");
+    u_axi.write_split(REG_THRESHOLD, 32'h0000_3333, 4'hF, 1, 0, write_response);
+    expect_register(REG_THRESHOLD, 32'hFFFF, 32'h3333, "write with the data one cycle first");
+
+    // slow responses
+    u_axi.response_delay = 3;
+    write_register(REG_THRESHOLD, 32'h0000_4444);
+    expect_register(REG_THRESHOLD, 32'hFFFF, 32'h4444, "write and read with late ready");
+    u_axi.response_delay = 0;
+
+    // read while a write waits for its response
+    u_axi.response_delay = 6;
+    u_axi.read_during_write(REG_THRESHOLD, 32'h0000_5555, REG_ID, data, read_response, write_response);
+    u_axi.response_delay = 0;
+    if (read_response !== RESP_OKAY || data !== ID_VALUE || write_response !== RESP_OKAY)
+      fail($sformatf("read during an unanswered write gives %08h, %b, write %b", data, read_response, write_response));
+    expect_register(REG_THRESHOLD, 32'hFFFF, 32'h5555, "write answered after a read");
+
+    // read and write of one register offered in one cycle
+    for (int k = 0; k < 3; k++) begin
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      old_value = 32'h0000_5555 + 32'(k);
+      new_value = 32'h0000_6000 + 32'(k);
+      write_register(REG_THRESHOLD, old_value);
+      u_axi.read_and_write(REG_THRESHOLD, REG_THRESHOLD, new_value, data, read_response, write_response, read_cycle, write_cycle);
+      if (read_response !== RESP_OKAY || write_response !== RESP_OKAY)
+        fail("read and write in one cycle answered with an error");
+      if (read_cycle == write_cycle && data[15:0] !== old_value[15:0])
+        fail($sformatf("read in the write's cycle returns %04h, the value before the write is %04h", data[15:0], old_value[15:0]));
+      if (read_cycle < write_cycle && data[15:0] !== old_value[15:0])
+        fail("read accepted before the write returns the new value");
+      if (read_cycle > write_cycle && data[15:0] !== new_value[15:0])
+        fail("read accepted after the write returns the old value");
+      $display("read and write offered together: read taken in cycle %0d, write in cycle %0d, read %04h",
+               read_cycle, write_cycle, data[15:0]);
+      expect_register(REG_THRESHOLD, 32'hFFFF, new_value, "write offered with a read");
+    end
+    write_register(REG_THRESHOLD, 32'h0);
+  endtask
+
+  // W1C against the event: the write is aimed at the edge on which BIN_IGNORED is set, in
+  // steps of one ctrl cycle around it. irq rises in every step unless the write wins.
+  task automatic register_clear_against_event();
+    realtime rise_time;
+    realtime write_time;
+    realtime fall_time;
+    realtime start_time;
+    realtime aim;
+    real event_delay;
+    real clear_delay;
+    real control_period;
+    logic [1:0] response;
+    bit rose;
+    control_period = 2.0 * period_ns;
+    write_register(REG_CTRL, 32'h1);
+    clear_status();
+    write_register(REG_IRQ_ENABLE, 32'h1 << STATUS_BIN_IGNORED);
+
+    // event latency
+    u_sensor.send_marker(12, 0);
+    wait (irq === 1);
+    rise_time = $realtime;
+    event_delay = rise_time - u_sensor.last_marker_time;
+
+    // clear latency
+    @(posedge ctrl_clk);
+    write_time = $realtime;
+    fork
+      u_axi.write(REG_STATUS, 32'h1 << STATUS_BIN_IGNORED, 4'hF, response);
+      begin
+        wait (irq === 0);
+        fall_time = $realtime;
+      end
+    join
+    clear_delay = fall_time - write_time;
+    if (response !== RESP_OKAY)
+      fail("W1C of BIN_IGNORED answered with an error");
+    $display("BIN_IGNORED reaches irq %0.1f ns after its marker is driven, a W1C clears irq %0.1f ns after it is offered",
+             event_delay, clear_delay);
+
+    // The marker is driven on the falling sensor edge after the eighth rising edge from start_time.
+    for (int step = -4; step <= 4; step++) begin
+      repeat (20)
+        @(posedge ctrl_clk);
+      rose = 0;
+      @(posedge sensor_clk);
+      start_time = $realtime;
+      aim = start_time + 8.5 * sensor_period_ns + event_delay - clear_delay + step * control_period - control_period;
+      fork
+        begin
+          repeat (8)
+            @(posedge sensor_clk);
+          u_sensor.send_marker(13, 0);
+        end
+        begin
+          #(aim - $realtime);
+          @(posedge ctrl_clk);
+          u_axi.write(REG_STATUS, 32'h1 << STATUS_BIN_IGNORED, 4'hF, response);
+          if (response !== RESP_OKAY)
+            fail("W1C of BIN_IGNORED answered with an error");
+        end
+        begin
+          for (int k = 0; k < 80 && !rose; k++) begin
+            @(negedge ctrl_clk);
+            if (irq === 1)
+              rose = 1;
+          end
+        end
+      join
+      if (!rose)
+        fail($sformatf("BIN_IGNORED lost when a W1C met its event (step %0d)", step));
+      repeat (8)
+        @(posedge ctrl_clk);
+      check_irq($sformatf("after the W1C of step %0d", step));
+      clear_status();
+    end
+    write_register(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  task automatic register_events();
+    logic [4:0] status;
+    int plan;
+
+    // slices while ENABLE is low: no command, BIN_IGNORED for bins 10 to 15 only
+    write_register(REG_CTRL, 32'h0);
+    u_sensor.send_marker(1, 40);
+    repeat (200)
+      @(posedge core_clk);
+    if (u_dma.commands != 0)
+      fail("a command for a slice that started while ENABLE was low");
+    expect_register(REG_STATUS, 32'h1F, 32'h0, "slice of bin 1 while ENABLE is low");
+    u_sensor.send_marker(11, 40);
+    wait_status_bit(STATUS_BIN_IGNORED, 20, "slice of bin 11 while ENABLE is low");
+    expect_register(REG_STATUS, 32'h1F, 32'h1 << STATUS_BIN_IGNORED, "slice of bin 11 while ENABLE is low");
+    clear_status();
+
+    // BIN_IGNORED
+    write_register(REG_CTRL, 32'h1);
+    u_sensor.send_marker(14, 40);
+    wait_status_bit(STATUS_BIN_IGNORED, 20, "slice of bin 14");
+    read_status(status);
+    if (status !== 5'b01000)
+      fail($sformatf("STATUS %05b after a slice of bin 14", status));
+    check_irq_each_enable(status, "BIN_IGNORED");
+    write_register(REG_STATUS, 32'h17);
+    expect_status_bit(STATUS_BIN_IGNORED, 1, "W1C of the other bits");
+    write_register(REG_STATUS, 32'h0);
+    expect_status_bit(STATUS_BIN_IGNORED, 1, "write of zero");
+    write_register(REG_IRQ_ENABLE, 32'h1F);
+    write_register(REG_STATUS, 32'h1 << STATUS_BIN_IGNORED);
+    expect_status_bit(STATUS_BIN_IGNORED, 0, "W1C of BIN_IGNORED");
+    check_irq("after W1C of BIN_IGNORED");
+    write_register(REG_IRQ_ENABLE, 32'h0);
+
+    // SENSOR_RESET with no slice running
+    hold_resets(0, 0, 1);
+    access_after_reset(1);
+    wait_status_bit(STATUS_SENSOR_RESET, 20, "sensor reset");
+    read_status(status);
+    if (status !== 5'b10000)
+      fail($sformatf("STATUS %05b after a sensor reset between slices", status));
+    check_irq_each_enable(status, "SENSOR_RESET");
+    clear_status();
+
+    // SLICE_DONE and TRUNCATED: a slice cut short by a sensor reset after its first pair
+    plan = u_dma.expect_slice(1, 0, CHECK_NONE, 0);
+    u_sensor.send_marker(1, 0);
+    wait_start(plan, 2000, "slice of one pair");
+    u_sensor.send_stray(40, 0, 0);
+    hold_resets(0, 0, 1);
+    access_after_reset(1);
+    wait_end(plan, 5000, "slice of one pair");
+    if (u_dma.end_tiles[u_dma.slice_of_plan(plan)] != 0)
+      fail("slice of one pair wrote tiles back");
+    wait_status_bit(STATUS_SLICE_DONE, 20, "slice of one pair");
+    read_status(status);
+    if (status !== 5'b10101)
+      fail($sformatf("STATUS %05b after a slice cut short by a sensor reset", status));
+    check_irq_each_enable(status, "SLICE_DONE, TRUNCATED and SENSOR_RESET");
+    for (int b = 0; b < 5; b++) begin
+      if (status[b]) begin
+        write_register(REG_STATUS, 32'h1 << b);
+        status[b] = 0;
+        expect_register(REG_STATUS, 32'h1F, 32'(status), $sformatf("W1C of bit %0d alone", b));
+      end
+    end
+    u_sensor.idle(8 * 360);
+  endtask
+
+  task automatic test_registers();
+    case_params_t p;
+    int plan;
+    int blocks;
+    check_reset_values("reset value");
+    expect_register(REG_LATENCY, 32'hFF, 32'h0, "LATENCY reset value");
+    expect_register(REG_PROGRESS, 32'h07FF_07FF, 32'h0, "PROGRESS reset value");
+    register_patterns();
+    register_strobes();
+    register_addresses();
+    register_handshakes();
+    load_case(0, case_name);
+    register_events();
+    register_clear_against_event();
+    $display("cycle %0d: register checks done", core_cycle);
+
+    p = params[0];
+    blocks = blocks_to_check(0);
+    program_case(p, p.bin);
+    plan = u_dma.expect_slice(p.bin, 0, CHECK_EXACT, blocks);
+    u_dma.timed_plan = plan;
+    fork
+      send_rows(p, p.bin, 0, 511, 1, -1);
+    join_none
+    wait_tiles(plan, blocks, slice_cycles(p, blocks), "slice after the register checks");
+    $display("cycle %0d: %0d tiles checked", core_cycle, blocks);
+    expect_no_overrun("slice after the register checks");
+    report_intervals(blocks, 0);
+    report_latency();
+    check_progress(plan, 0);
+    finish_pass();
+  endtask
+
+  // RESET LOOP
+  // Each step leaves a marker of an ignored bin in the sensor FIFO's storage, then resets while
+  // a few pairs cross, at a phase that moves by a fraction of a core cycle from step to step.
+  // A marker of an enabled bin is sent in the middle of the reset and must be dropped.
+  // Stale FIFO entries after the reset would show as BIN_IGNORED again or as a start command.
+  task automatic reset_loop(input bit core, input int steps);
+    logic [4:0] status;
+    logic [31:0] data;
+    int pairs;
+    int lead;
+    real phase;
+    for (int step = 0; step < steps; step++) begin
+      pairs = 3 + step % 6;
+      lead = step % pairs;
+      phase = (step % 8) * 0.55 * period_ns;
+      u_sensor.send_marker(10 + step % 6, 30);
+      repeat (20)
+        @(posedge core_clk);
+      clear_status();
+      expect_register(REG_STATUS, 32'h1F, 32'h0, "STATUS cleared before the reset");
+      fork
+        u_sensor.send_stray(pairs, step % 2, 0);
+        begin
+          repeat (lead + 1)
+            @(posedge sensor_clk);
+          #(phase);
+          assert_resets(core, 0, !core);
+        end
+      join
+      fork
+        release_resets(core, 0, !core);
+        begin
+          if (reset_asserted_at + 8.0 * period_ns > $realtime)
+            #(reset_asserted_at + 8.0 * period_ns - $realtime);
+          u_sensor.send_marker(1, 0);
+        end
+        if (core) begin
+          u_dma.offer_stray();
+          expect_register(REG_THRESHOLD, 32'hFFFF, 32'h0000_0123, "THRESHOLD read during core reset");
+        end
+      join
+      access_after_reset(1);
+      u_sensor.send_stray(20, 1, 0);
+      repeat (100)
+        @(posedge core_clk);
+      read_status(status);
+      if (!core && status !== 5'b10000)
+        fail($sformatf("STATUS %05b after sensor reset step %0d, SENSOR_RESET alone expected", status, step));
+      if (core && (status & 5'b01111) !== 0)
+        fail($sformatf("STATUS %05b after core reset step %0d", status, step));
+      if (u_dma.stray_taken == 0)
+        fail("stray fetch beat never taken");
+      clear_status();
+      repeat (100)
+        @(posedge core_clk);
+      expect_register(REG_STATUS, 32'h1F, 32'h0, $sformatf("STATUS after the pairs that follow reset step %0d", step));
+    end
+    read_register(REG_CTRL, data);
+    if (data[0] !== 1)
+      fail("CTRL.ENABLE lost in the reset loop");
+    expect_register(REG_THRESHOLD, 32'hFFFF, 32'h0000_0123, "THRESHOLD after the reset loop");
+    $display("cycle %0d: %0d %0s resets in the transfer loop", core_cycle, steps, core ? "core" : "sensor");
+  endtask
+
+  // TEST: SENSOR RESET
+  task automatic test_sensor_reset();
+    case_params_t p;
+    int plan_a;
+    int plan_b;
+    int bin_b;
+    int blocks;
+    int s;
+    load_case(0, case_name);
+    p = params[0];
+    blocks = blocks_to_check(0);
+    write_register(REG_CTRL, 32'h1);
+    write_register(REG_THRESHOLD, 32'h0000_0123);
+    reset_loop(0, 16);
+
+    // slice A, sensor reset in mid-line 40 while band 1 runs
+    bin_b = (p.bin + 5) % 10;
+    program_case(p, p.bin);
+    program_bin(p, bin_b, p.alpha);
+    write_register(REG_IRQ_ENABLE, 32'h1F);
+    plan_a = u_dma.expect_slice(p.bin, 0, CHECK_EXACT, blocks);
+    plan_b = u_dma.expect_slice(bin_b, 0, CHECK_EXACT, blocks);
+    u_dma.timed_plan = plan_b;
+    fork
+      begin
+        send_rows(p, p.bin, 0, 44, 1, -1);
+        send_blank(p);
+        send_rows(p, bin_b, 0, 511, 1, -1);
+      end
+      begin
+        wait (u_sensor.current_row == 40 && u_sensor.current_pair == 100);
+        #(seed * 1.3);
+        $display("cycle %0d: sensor reset in mid-line 40", core_cycle);
+        hold_resets(0, 0, 1);
+        access_after_reset(0);
+      end
+    join_none
+    wait_end(plan_a, slice_cycles(p, 80), "slice cut by a sensor reset");
+    s = u_dma.slice_of_plan(plan_a);
+    $display("cycle %0d: slice cut by the sensor reset ended with %0d tiles", core_cycle, u_dma.end_tiles[s]);
+    if (u_dma.end_tiles[s] < BLOCKS_PER_BAND)
+      fail("band 0 had all its rows before the sensor reset but was not written back");
+    expect_status_bit(STATUS_TRUNCATED, 1, "sensor reset in mid-slice");
+    expect_status_bit(STATUS_SENSOR_RESET, 1, "sensor reset in mid-slice");
+    expect_status_bit(STATUS_SLICE_DONE, 1, "sensor reset in mid-slice");
+    expect_no_overrun("sensor reset in mid-slice");
+    clear_status();
+
+    wait_tiles(plan_b, blocks, slice_cycles(p, blocks) + 20 * 720, "slice after the sensor reset");
+    $display("cycle %0d: %0d tiles of the slice after the sensor reset checked", core_cycle, blocks);
+    expect_register(REG_STATUS, 32'h1F & ~(32'h1 << STATUS_SLICE_DONE), 32'h0, "slice after the sensor reset");
+    report_intervals(blocks, 0);
+    report_latency();
+    check_progress(plan_b, 0);
+    finish_pass();
+  endtask
+
+  // TEST: CORE, CONTROL AND ALL RESETS
+  task automatic test_core_reset();
+    case_params_t p;
+    int plan_a;
+    int plan_b;
+    int plan_c;
+    int blocks;
+    logic [1:0] response;
+    load_case(0, case_name);
+    p = params[0];
+    blocks = blocks_to_check(0);
+    write_register(REG_CTRL, 32'h1);
+    write_register(REG_THRESHOLD, 32'h0000_0123);
+    program_bin(p, p.bin, p.alpha);
+    reset_loop(1, 8);
+
+    // control reset in mid-transfer
+    // An unmapped write and an unmapped read or an ID read leave responses and read data in the slave.
+    for (int step = 0; step < 4; step++) begin
+      logic [31:0] data;
+      write_register(REG_IRQ_ENABLE, 32'h1F);
+      u_axi.write(12'h020, 32'h0, 4'hF, response);
+      if (response !== RESP_SLVERR)
+        fail("write to an unmapped address before control reset");
+      if (step % 2 == 0) begin
+        u_axi.read(12'h020, data, response);
+        if (response !== RESP_SLVERR || data !== 32'h0)
+          fail("read of an unmapped address before control reset");
+      end else
+        expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID before control reset");
+      fork
+        begin
+          u_axi.response_delay = step;
+          u_axi.write(REG_THRESHOLD, 32'h0000_0456, 4'hF, response);
+          u_axi.response_delay = 0;
+        end
+        begin
+          repeat (step + 1)
+            @(posedge ctrl_clk);
+          #(step * 0.7 * period_ns);
+          hold_resets(0, 1, 0);
+        end
+      join
+      access_after_reset(1);
+      check_reset_values($sformatf("after control reset step %0d", step));
+      write_register(REG_CTRL, 32'h1);
+    end
+    $display("cycle %0d: 4 control resets in mid-transfer", core_cycle);
+
+    // slice A, core reset in mid-line 36 while band 1 runs
+    program_case(p, p.bin);
+    write_register(REG_IRQ_ENABLE, 32'h1F);
+    plan_a = u_dma.expect_slice(p.bin, 0, CHECK_EXACT, blocks);
+    plan_b = u_dma.expect_slice(p.bin, 0, CHECK_EXACT, blocks);
+    plan_c = u_dma.expect_slice(p.bin, 0, CHECK_EXACT, blocks);
+    u_dma.timed_plan = plan_c;
+    fork
+      begin
+        send_rows(p, p.bin, 0, 40, 1, -1);
+        send_blank(p);
+        send_rows(p, p.bin, 0, 40, 1, -1);
+        send_blank(p);
+        send_rows(p, p.bin, 0, 511, 1, -1);
+      end
+    join_none
+    wait (u_sensor.current_row == 36 && u_sensor.current_pair == 150);
+    #(seed * 2.1);
+    if (u_dma.offered && dma_rd_first)
+      fail("stimulus: the DMA holds the first beat of a slice at the core reset");
+    $display("cycle %0d: core reset in mid-line 36, %0d tiles written back", core_cycle,
+             u_dma.written_tiles(u_dma.slice_of_plan(plan_a)));
+    if (u_dma.written_tiles(u_dma.slice_of_plan(plan_a)) < BLOCKS_PER_BAND)
+      fail("band 0 not written back before the core reset");
+    fork
+      hold_resets(1, 0, 0);
+      begin
+        #(4.0 * period_ns);
+        expect_register(REG_CTRL, 32'h1, 32'h1, "CTRL read during core reset");
+      end
+    join
+    access_after_reset(0);
+    expect_register(REG_BIN_CFG + 12'(4 * p.bin), 32'h1F_FFFF, bin_config_word(p), "BIN_CFG after core reset");
+    expect_register(REG_THRESHOLD, 32'hFFFF, 32'(p.threshold), "THRESHOLD after core reset");
+    clear_status();
+
+    wait_tiles(plan_b, blocks, slice_cycles(p, blocks) + 20 * 720, "slice after the core reset");
+    $display("cycle %0d: %0d tiles of the slice after the core reset checked", core_cycle, blocks);
+    expect_no_overrun("slice after the core reset");
+    report_latency();
+    check_progress(plan_b, 0);
+
+    // all three resets together in mid-line 36 of slice B
+    wait (u_sensor.current_row == 36 && u_sensor.current_pair == 60);
+    #(seed * 0.9);
+    $display("cycle %0d: all resets together in mid-line 36", core_cycle);
+    hold_resets(1, 1, 1);
+    access_after_reset(0);
+    check_reset_values("after all resets together");
+    program_case(p, p.bin);
+    write_register(REG_IRQ_ENABLE, 32'h1F);
+
+    wait_tiles(plan_c, blocks, slice_cycles(p, blocks) + 20 * 720, "slice after all resets together");
+    $display("cycle %0d: %0d tiles of the slice after all resets together checked", core_cycle, blocks);
+    expect_register(REG_STATUS, 32'h0E, 32'h0, "slice after all resets together");
+    report_intervals(blocks, 0);
+    report_latency();
+    check_progress(plan_c, 0);
+    finish_pass();
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("sensor_period_ns=%f", sensor_period_ns));
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("blocks=%d", check_blocks));
+    void'($value$plusargs("long_row=%d", extra_pairs_row));
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = "workload";
+    void'($urandom(seed));
+    u_dma.random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1;
+    sensor_phase_ns = $urandom_range(0, 17000) / 1000.0;
+    timeout_cycles = (test == "whole_slice") ? 600000 : 200000;
+    void'($value$plusargs("timeout=%d", timeout_cycles));
+    $display("run %s, case %s, seed %0d, core period %0.3f ns, sensor period %0.3f ns, sensor phase %0.3f ns",
+             test, case_name, seed, period_ns, sensor_period_ns, sensor_phase_ns);
+    check_texture();
+    fork
+      run_core_clock();
+      run_ctrl_clock();
+      run_sensor_clock();
+    join_none
+    power_up();
+    case (test)
+      "workload": test_case(0);
+      "roll": test_case(0);
+      "stalls": test_case(1);
+      "control": test_control_reset();
+      "truncate": test_truncate();
+      "init": test_init();
+      "whole_slice": test_whole_slice();
+      "overrun": test_overrun();
+      "registers": test_registers();
+      "sensor_reset": test_sensor_reset();
+      "core_reset": test_core_reset();
+      default: fail({"unknown test ", test});
+    endcase
+  end
+
+endmodule
