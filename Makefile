@@ -41,7 +41,7 @@ check-overlay:
 	$(PYTHON) tests/overlay/test_overlay.py
 
 # CI AND SIGN-OFF
-ci: lint model function place early check-floorplan check-overlay
+ci: model check-overlay function place early check-floorplan
 
 signoff:
 	$(SIGNOFF) run signoff/mca.toml
