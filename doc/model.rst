@@ -38,6 +38,7 @@ It scans line periods from 480 sensor clocks down to 320, the length of the acti
 The option ``--line-clocks`` runs every stimulus at another line period.
 
 The timing model assumes 12 cycles from the sensor pins to the writer's row start, 2 cycles from the writer position to the start decision, a warp latency of 10 and 90 cycles to fetch a tile.
+The RTL's warp latency is 11, which moves the warp margins below by one cycle.
 The feed figures of 4, 2 and 3 cycles follow the register stages of the search feed.
 These figures move every margin by a few cycles only.
 
