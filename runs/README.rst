@@ -2,13 +2,13 @@ Runs
 ====
 
 One row per run that decided something, newest last.
-Figures are at the slow corner in mode ``func`` unless a column says otherwise.
+Setup and hold figures are at the slow corner in mode ``func`` with the grade derates, unless a column says otherwise.
+A record of each run's cause and fix is in the file named in the last column.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Commit
      - Stage reached
      - WNS (ns)
      - TNS (ns)
@@ -17,3 +17,39 @@ Figures are at the slow corner in mode ``func`` unless a column says otherwise.
      - DRC
      - Std-cell area (um2)
      - Record
+   * - trial synthesis per unit, V = 3, 4, 5
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 345,657 (search, V = 3)
+     - ``sizing.rst``
+   * - ring timing model, row-only overrun rule
+     - model
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``overrun_rule.rst``
+   * - floorplan with gaps between ring macros
+     - global route estimate
+     -
+     -
+     -
+     - 9,527
+     -
+     -
+     - ``floorplan.rst``
+   * - channels with soft blockages, V = 3
+     - placement, global route estimate
+     - +0.102
+     - 0
+     - not run
+     - 11
+     - not run
+     - 865,583
+     - ``floorplan.rst``
