@@ -26,7 +26,7 @@ bench:
 	$(SIGNOFF) run signoff/mca.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 function:
-	$(SIGNOFF) run signoff/mca.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) run signoff/mca.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # FLOW
 include flow/flow.mk

@@ -82,13 +82,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stalls +case=workload +blocks=80 +seed=1",
-      "+test=roll +case=roll_down",
+      "+test=stalls +case=roll_down +seed=1",
+      "+test=roll +case=roll_centred +pause_row=32",
       "+test=control +case=roll_up",
       "+test=truncate +case=neighbours",
       "+test=stalls +case=far +seed=2",
       "+test=init +case=init",
-      "+test=overrun +case=workload",
+      "+test=overrun +case=workload +next=roll_up",
       "+test=registers +case=empty",
       "+test=sensor_reset +case=threshold +seed=3 +verilator+rand+reset+2",
       "+test=core_reset +case=workload +blocks=40 +seed=4 +verilator+rand+reset+2",

@@ -27,32 +27,32 @@ First round
      - A centre that moves up two rows per band makes each band start later against its rows, and the ring margin is gone after three or four bands.
      - serious
      - A centre moves up at most one row from the centre of the block above.
-     - bench ``roll`` runs and the model's residency margin; an eight-band upward run is not in the bench (run time)
+     - bench ``roll``, ``stalls`` (roll_down case), ``control`` (roll_up case) and the model's residency margin; an eight-band upward run is not in the bench (run time)
    * - DR-3
      - One vertical centre per band pins blocks at the grid edge under camera roll.
      - serious
      - Each block is centred on the seed of the block above, with the ring clamp R(k).
-     - bench ``roll`` (roll_down and roll_up cases)
+     - bench ``roll`` (roll_centred case), ``stalls`` (roll_down case), ``control`` (roll_up case)
    * - DR-4
      - Neighbouring vectors that part by 66 columns or more make one warp tap row need up to 20 words in 16 cycles from one macro.
      - serious
      - The blend difference is clamped to 15 columns and the vertical position into the block's own rows.
-     - bench ``neighbours`` and ``far``
+     - bench ``truncate`` (neighbours case) and ``stalls`` (far case)
    * - DR-5
      - Dark blocks with equal SADs walk the vectors to a corner of the grid under a lowest-index tie rule.
      - serious
      - The centre wins unless another candidate leads by more than THRESHOLD, remaining ties go to the nearest candidate.
-     - bench ``empty``
+     - bench ``registers`` (empty case)
    * - DR-6
      - A reset of one domain clears one FIFO pointer, and the other side sees phantom entries.
      - serious
      - Either reset clears both FIFO sides through synchronizers, input is dropped while the core is in reset, the core waits for the next slice marker, SENSOR_RESET records it.
-     - bench ``resets``
+     - bench ``sensor_reset`` and ``core_reset``
    * - DR-7
      - A short slice leaves the sequencer waiting for rows that never come, or mixes bins.
      - serious
      - A truncated slice finishes its started blocks, fetches nothing more and ends with a command that carries the tile count; every band carries its own bin; bins 10 to 15 are ignored.
-     - bench ``truncate``
+     - bench ``truncate``, ``sensor_reset``, ``overrun`` and ``whole_slice``
    * - DR-8
      - With both clocks at zero in the SDC, hold repair leaves no room for the SoC's divider delay on core-to-control paths.
      - serious
@@ -62,7 +62,7 @@ First round
      - Control reset or an AXI write during a slice splits the slice's settings.
      - minor
      - The core copies the settings at slice start, and control registers change only on control clock edges.
-     - bench ``control``
+     - bench ``control`` and ``whole_slice``
    * - DR-10
      - A block hit by an overrun is still accumulated and seeds the block below.
      - minor
@@ -72,7 +72,7 @@ First round
      - The blend weight is shifted by half a block.
      - minor
      - The weight runs from the left block's centre to the own block's centre, anchored on the own vector.
-     - model tests, bench ``neighbours``
+     - model tests, bench ``truncate`` (neighbours case)
    * - DR-12
      - The latency stages do not add up to one number.
      - minor
@@ -130,22 +130,22 @@ Second round
      - Clamping the difference of the left and own vectors (-20 and +20) keeps the right half of the block 25 columns away from its match.
      - serious
      - The blend is anchored on the own vector, so columns 8 to 15 use it exactly.
-     - model tests, bench ``neighbours``
+     - model tests, bench ``truncate`` (neighbours case)
    * - DR-21
      - After a truncated slice or a core reset, the DMA's held fetch beat shifts every later tile by one beat.
      - serious
      - Start and end commands need no data beat, the first fetch beat of a slice is marked, and beats before the mark are dropped.
-     - bench ``truncate`` and ``resets``
+     - bench ``truncate`` and ``core_reset``
    * - DR-22
      - A bin that starts from an empty accumulator locks onto a sheared first slice.
      - serious
      - A per-bin INIT bit stores the next slice at the start vector with acc' = w16.
-     - bench ``init``
+     - bench ``init``, ``truncate`` and ``whole_slice``
    * - DR-23
      - A control reset alone clears registers that core flops read asynchronously, and a sensor reset alone moves the FIFO write pointer through several Gray codes at once.
      - serious
      - Resets are synchronous in assertion and release, the core copies settings per slice, and the FIFO's core side is cleared before the write pointer moves.
-     - bench ``resets`` and ``control``
+     - bench ``sensor_reset``, ``core_reset`` and ``control``
    * - DR-24
      - A block that starts off the four-cycle frame collides with the previous block's tile accesses.
      - serious

@@ -28,6 +28,7 @@ CASES = {
               "alpha": 128, "blocks": 80},
     "init": {**WORKLOAD, "seed": 6, "init": 1, "start_vx": 2, "start_vy": -1, "blocks": 80},
     "threshold": {**WORKLOAD, "seed": 7, "threshold": 65535, "blocks": 40},
+    "roll_centred": {**ROLL_DOWN, "seed": 8, "start_vy": -1},
 }
 
 

@@ -75,6 +75,8 @@ module mca_tb;
   longint timeout_cycles = 0;
   longint core_cycle = 0;
   case_params_t params [2];
+  int     case_hx [2][MAX_CHECKED_TILES];  // centre of each block by the model, from vectors.txt
+  int     case_c [2][MAX_CHECKED_TILES];
 
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
@@ -200,6 +202,23 @@ module mca_tb;
       fail("texture function disagrees with the values given with the cases");
   endtask
 
+  // One line a block: n, bx, by, hx, c, vx, vy and SAD, in decimal.
+  task automatic load_vectors(input int index, input string path, input int blocks);
+    int file;
+    int fields [8];
+    file = $fopen(path, "r");
+    if (file == 0)
+      fail({"cannot read ", path});
+    for (int n = 0; n < blocks; n++) begin
+      if ($fscanf(file, "%d %d %d %d %d %d %d %d", fields[0], fields[1], fields[2], fields[3], fields[4], fields[5],
+                  fields[6], fields[7]) != 8 || fields[0] != n)
+        fail($sformatf("%s: line of block %0d unreadable", path, n));
+      case_hx[index][n] = fields[3];
+      case_c[index][n] = fields[4];
+    end
+    $fclose(file);
+  endtask
+
   task automatic load_case(input int index, input string name);
     logic [31:0] words [18];
     string folder;
@@ -230,6 +249,7 @@ module mca_tb;
       fail($sformatf("case %s has more blocks than the bench holds", name));
     u_dma.cases[index] = params[index];
     u_dma.load_expected(index, {folder, "expected.hex"});
+    load_vectors(index, {folder, "vectors.txt"}, params[index].blocks);
     $display("case %s: seed %0d kind %0d level %0d motion (%0d, %0d) scale (%0d, %0d) alternate %0d bin %0d alpha %0d start (%0d, %0d) threshold %0d init %0d line %0d clocks, %0d blank lines, %0d blocks",
              name, params[index].seed, params[index].kind, params[index].level, params[index].mx, params[index].my,
              params[index].sx, params[index].sy, params[index].altx, params[index].bin, params[index].alpha,
@@ -351,30 +371,37 @@ module mca_tb;
   endtask
 
   // first access after a reset
+  bit stray_pair_sent = 0;
+
   task automatic access_after_reset(input bit sensor_pair);
     logic [31:0] data;
     logic [1:0] response;
-    fork
-      begin
-        @(posedge ctrl_clk);
-        u_axi.read(REG_ID, data, response);
-        if (response !== RESP_OKAY || data !== ID_VALUE)
-          fail($sformatf("read of ID in the first cycle after a reset gives %08h, %b", data, response));
-      end
-      u_dma.offer_stray();
-      if (sensor_pair)
-        u_sensor.send_stray(1, 0, 0);
-    join
+    u_dma.offer_stray();
+    stray_pair_sent = !sensor_pair;
+    if (sensor_pair)
+      fork
+        begin
+          u_sensor.send_stray(1, 0, 0);
+          stray_pair_sent = 1;
+        end
+      join_none
+    @(posedge ctrl_clk);
+    u_axi.read(REG_ID, data, response);
+    if (response !== RESP_OKAY || data !== ID_VALUE)
+      fail($sformatf("read of ID in the first cycle after a reset gives %08h, %b", data, response));
+    wait (stray_pair_sent);
   endtask
 
   task automatic power_up();
     int offset_ps;
     offset_ps = $urandom_range(0, int'(period_ns * 1000.0));
+    u_dma.offer_stray();
     fork
       u_sensor.send_stray(4, 1, 0);
-      u_dma.offer_stray();
     join_none
-    #(16.0 * period_ns + offset_ps / 1000.0);
+    #(16.0 * period_ns);
+    $asserton;
+    #(offset_ps / 1000.0);
     core_rst_n = 1;
     ctrl_rst_n = 1;
     sensor_rst_n = 1;
@@ -386,13 +413,22 @@ module mca_tb;
   endtask
 
   // SENSOR
-  // A short row carries 8 pairs in a line of 40 clocks, so the lines after it come early. A long
-  // row carries 8 pairs beyond the 320th, which the block drops.
+  // A short row carries 8 pairs in a line of short_clocks clocks, so the lines after it come early.
+  // A long row carries 8 pairs beyond the 320th, which the block drops. The sensor pauses for
+  // pause_lines line periods before row pause_row.
+  int short_clocks = 40;
+  int pause_row = -1;
+  int pause_lines = 0;
+
   task automatic send_rows(input case_params_t p, input int bin, input int first_row, input int last_row,
                            input bit marker, input int short_row, input int long_row = -1, input int short_count = 1);
     for (int row = first_row; row <= last_row; row++) begin
+      if (row == pause_row && pause_lines > 0) begin
+        $display("cycle %0d: sensor pauses for %0d line periods before row %0d", core_cycle, pause_lines, row);
+        u_sensor.idle(pause_lines * p.line_clocks);
+      end
       if (row >= short_row && row < short_row + short_count)
-        u_sensor.send_line(p, row, marker && row == 0, bin, 8, 40);
+        u_sensor.send_line(p, row, marker && row == 0, bin, 8, short_clocks);
       else if (row == long_row)
         u_sensor.send_line(p, row, marker && row == 0, bin, PAIRS_PER_LINE + 8, p.line_clocks);
       else
@@ -402,6 +438,101 @@ module mca_tb;
 
   task automatic send_blank(input case_params_t p);
     u_sensor.idle(p.blank_lines * p.line_clocks);
+  endtask
+
+  // SENSOR SAMPLES
+  // Core cycle of the sensor edge that took each pair of the latest slice, -1 until it is taken.
+  // The writer cannot count a word before its last pixel has been taken at the pins.
+  longint pair_cycle [SLICE_ROWS][PAIRS_PER_LINE];
+
+  initial
+    foreach (pair_cycle[r, k])
+      pair_cycle[r][k] = -1;
+
+  always @(posedge sensor_clk) begin
+    if (sensor_valid === 1 && u_sensor.pair_row >= 0 && u_sensor.pair_row < SLICE_ROWS &&
+        u_sensor.pair_index < PAIRS_PER_LINE) begin
+      if (u_sensor.pair_row == 0 && u_sensor.pair_index == 0)
+        foreach (pair_cycle[r, k])
+          pair_cycle[r][k] = -1;
+      pair_cycle[u_sensor.pair_row][u_sensor.pair_index] = core_cycle;
+    end
+  end
+
+  // First cycle in which the writer can be on slice row `row` with `words` words written, or past
+  // it; -1 while the pins have not delivered that far.
+  function automatic longint writer_reach(int row, int words);
+    int pair;
+    if (row < 0 || row >= SLICE_ROWS)
+      return -1;
+    pair = (words <= 0) ? 0 : (5 * words - 1) / 2;
+    if (pair < PAIRS_PER_LINE && pair_cycle[row][pair] >= 0)
+      return pair_cycle[row][pair];
+    if (row + 1 < SLICE_ROWS && pair_cycle[row + 1][0] >= 0)
+      return pair_cycle[row + 1][0];
+    return -1;
+  endfunction
+
+  // START RULE
+  // Block n starts once the writer is past its bottom window row B, or on B with word(x_max) - 40
+  // words, and writes its first tile word FIRST_WRITE_CYCLES later; the write-back follows.
+  task automatic check_start_rule(input int index, input int blocks);
+    int bx;
+    int by;
+    int bottom;
+    int words;
+    longint reach;
+    int checked;
+    checked = 0;
+    for (int n = 0; n < blocks; n++) begin
+      if (u_dma.tile_first_beat[n] < 0)
+        continue;
+      bx = n % BLOCKS_PER_BAND;
+      by = n / BLOCKS_PER_BAND;
+      bottom = clamp(16 * by + case_c[index][n] + DY_MIN + CANDIDATE_ROWS + 14, 0, SLICE_ROWS - 1);
+      words = clamp(clamp(16 * bx + case_hx[index][n] + 22, 0, 639) / 5 - 40, 0, 128);
+      reach = writer_reach(bottom, words);
+      if (reach < 0 || u_dma.tile_first_beat[n] < reach + FIRST_WRITE_CYCLES)
+        fail($sformatf("block %0d first written back in cycle %0d, but the pins delivered word %0d of its bottom row %0d only in cycle %0d",
+                       n, u_dma.tile_first_beat[n], words, bottom, reach));
+      checked++;
+    end
+    $display("start rule: %0d blocks written back after the writer reached their bottom rows", checked);
+  endtask
+
+  // OVERRUN RULE
+  // Earliest cycle from which the warp start test can fire: writer on row g(T) + 32 with q_lo - 4
+  // words, or past it, or where q_lo < 4, row g(T) + 31 complete. The search reads of the block
+  // become overruns only later.
+  function automatic longint overrun_reach(int index, int n);
+    int bx;
+    int top;
+    int low_word;
+    longint reach;
+    longint row_done;
+    bx = n % BLOCKS_PER_BAND;
+    top = clamp(16 * (n / BLOCKS_PER_BAND) + case_c[index][n] + DY_MIN, 0, SLICE_ROWS - 1);
+    low_word = clamp(16 * bx + case_hx[index][n] - 16, 0, 639) / 5;
+    low_word = (low_word > 127) ? 127 : low_word;
+    reach = writer_reach(top + RING_ROWS, low_word - 4);
+    if (low_word < 4) begin
+      row_done = writer_reach(top + RING_ROWS - 1, 128);
+      if (row_done >= 0 && (reach < 0 || row_done < reach))
+        reach = row_done;
+    end
+    return reach;
+  endfunction
+
+  // A tile written back unchanged needs an overrun, which the warp start test can only give once
+  // the pins have delivered far enough; the warp starts before the first write-back beat.
+  task automatic check_overrun_rule(input int index, input int first, input int last);
+    longint reach;
+    for (int n = first; n < last; n++) begin
+      reach = overrun_reach(index, n);
+      if (u_dma.tile_unchanged[n] && (reach < 0 || reach >= u_dma.tile_first_beat[n]))
+        fail($sformatf("block %0d came back unchanged from cycle %0d, but no overrun rule can fire before cycle %0d",
+                       n, u_dma.tile_first_beat[n], reach));
+    end
   endtask
 
   // WAITING FOR TILES
@@ -558,6 +689,7 @@ module mca_tb;
     if (stalls && blocks > 40 && u_dma.tile_first_beat[40] >= 0 && u_dma.tile_fetched[40] >= 0)
       $display("tile 40 fetched at cycle %0d, written back from cycle %0d", u_dma.tile_fetched[40], u_dma.tile_first_beat[40]);
     report_intervals(blocks, test == "workload");
+    check_start_rule(0, blocks);
     report_latency();
     check_progress(plan, 0);
     finish_pass();
@@ -614,6 +746,7 @@ module mca_tb;
     $display("cycle %0d: %0d tiles checked across the alpha write and the control reset", core_cycle, blocks);
     expect_no_overrun("control reset");
     report_intervals(blocks, 0);
+    check_start_rule(0, blocks);
     report_latency();
     check_progress(plan, 0);
     finish_pass();
@@ -672,14 +805,17 @@ module mca_tb;
     expect_status_bit(STATUS_TRUNCATED, 0, "slice after the truncated one");
     expect_no_overrun("slice after the truncated one");
     report_intervals(blocks, 0);
+    check_start_rule(0, blocks);
     report_latency();
     check_progress(plan_b, 0);
     finish_pass();
   endtask
 
   // TEST: WHOLE SLICE
-  // A whole INIT slice at the start vector (64, 8) with two rows beyond the 512th, then the next
-  // slice of the same bin after the blank lines. The bin's settings are written in mid-slice, so
+  // A whole INIT slice at the start vector (64, 8): row 510 long, row 511 one pair short, so the
+  // row ends in a partial word whose two missing pixels stay stale, and a short and a long row
+  // beyond the 512th, which end the slice; then the next slice of the same bin after the blank
+  // lines. The bin's settings are written in mid-slice, so
   // the last band, which runs while the next slice's rows arrive, must keep the copied ones and
   // the next slice must take the new ones.
   task automatic test_whole_slice();
@@ -703,9 +839,12 @@ module mca_tb;
     plan_a = u_dma.expect_slice(p.bin, 1, CHECK_INIT, TILES_PER_SLICE);
     plan_b = u_dma.expect_slice(p.bin, 0, CHECK_EXACT, blocks);
     u_dma.timed_plan = plan_b;
+    u_dma.init_last_pairs = PAIRS_PER_LINE - 1;
     fork
       begin
-        send_rows(p, p.bin, 0, 513, 1, -1);
+        send_rows(p, p.bin, 0, 510, 1, -1, 510);
+        u_sensor.send_line(p, 511, 0, p.bin, PAIRS_PER_LINE - 1, p.line_clocks);
+        send_rows(p, p.bin, 512, 513, 0, 512, 513);
         send_blank(p);
         send_rows(p, p.bin, 0, 511, 1, -1);
       end
@@ -732,6 +871,7 @@ module mca_tb;
     $display("cycle %0d: %0d tiles of the next slice checked", core_cycle, blocks);
     expect_no_overrun("slice after a whole slice");
     report_intervals(blocks, 0);
+    check_start_rule(0, blocks);
     report_latency();
     check_progress(plan_b, 0);
     finish_pass();
@@ -763,35 +903,37 @@ module mca_tb;
     $display("cycle %0d: %0d tiles checked", core_cycle, blocks);
     expect_no_overrun("init slice");
     report_intervals(blocks, 0);
+    check_start_rule(0, blocks);
     report_latency();
     check_progress(plan, 0);
     finish_pass();
   endtask
 
   // TEST: OVERRUN
-  // Rows 42 and 43 carry 8 pairs in 40 sensor clocks each, so row 44 and every later row come 1,280
-  // core cycles early and the last blocks of band 1 lose their top window rows. Bands 0 and 1 are
-  // checked; the short rows lie in band 2's windows and are stale there.
-  task automatic test_overrun();
+  // Each part sends the first rows of a slice with some rows short, so the later rows come early and
+  // overwrite window rows still in use, and then stops the sensor, so that no block of band 2
+  // starts. Band 0 must be exact with OVERRUN clear. A tile of band 1 is exact or unchanged, unchanged
+  // only where the overrun rule can have fired before its first write-back beat, at least one is
+  // unchanged, OVERRUN is set and PROGRESS counts the unchanged tiles.
+  // Part 1: the workload, rows 42 and 43 short and rows up to 48, so the warp start test on row
+  // 48 = g(T) + 32 decides the last blocks of band 1.
+  // Between the parts, a slice whose row 16, the bottom window row of band 0, carries 8 pairs:
+  // 3 words are enough for blocks 0 to 12 and not for block 13, which needs 6, so exactly 13
+  // blocks start before the next marker truncates the slice.
+  // Part 2: the next case, a roll whose windows step down by a row from block 74 to block 75,
+  // with rows 34 to 36 short and rows up to 46. Block 74's search reads of its top row 14 become
+  // overruns, while block 75, one row lower, never meets an overrun rule.
+  task automatic overrun_part(input int index, input int bin, input int short_row, input int short_count,
+                              input int short_line, input int last_row, output int plan);
     case_params_t p;
-    int plan;
     int s;
     logic [4:0] status;
-    longint row_48_cycle;
-    load_case(0, case_name);
-    p = params[0];
-    program_case(p, p.bin);
-    write_register(REG_IRQ_ENABLE, 32'h1F);
-    plan = u_dma.expect_slice(p.bin, 0, CHECK_EXACT_OR_UNCHANGED, 2 * BLOCKS_PER_BAND);
-    u_dma.timed_plan = plan;
-    row_48_cycle = -1;
+    p = params[index];
+    plan = u_dma.expect_slice(bin, index, CHECK_EXACT_OR_UNCHANGED, 2 * BLOCKS_PER_BAND);
+    u_dma.time_plan(plan);
+    short_clocks = short_line;
     fork
-      send_rows(p, p.bin, 0, 511, 1, 42, -1, 2);
-      begin
-        wait (u_sensor.current_row == 48);
-        row_48_cycle = core_cycle;
-        $display("cycle %0d: row 48 starts at the sensor pins", core_cycle);
-      end
+      send_rows(p, bin, 0, last_row, 1, short_row, -1, short_count);
     join_none
     wait_tiles(plan, BLOCKS_PER_BAND, slice_cycles(p, BLOCKS_PER_BAND), "band 0");
     s = u_dma.slice_of_plan(plan);
@@ -801,16 +943,13 @@ module mca_tb;
     wait_tiles(plan, 2 * BLOCKS_PER_BAND, slice_cycles(p, 2 * BLOCKS_PER_BAND), "band 1");
     $display("cycle %0d: bands 0 and 1 checked, %0d tiles of band 1 unchanged", core_cycle, u_dma.unchanged_tiles[s]);
 
-    // The workload moves every block by (3, 1), so every centre of band 1 is one row down, its
-    // top window row is 15 and the warp test fires once the writer is past row 47. The warp of a
-    // block starts between 38 and 6 cycles before its first write-back beat by the specified
-    // latency, and a row reaches the writer a few cycles after its first pair; 64 cycles on each
-    // side cover both.
-    for (int n = BLOCKS_PER_BAND; n < 2 * BLOCKS_PER_BAND; n++) begin
-      if (row_48_cycle >= 0 && row_48_cycle + 64 < u_dma.tile_first_beat[n] - 64 && !u_dma.tile_unchanged[n])
-        fail($sformatf("block %0d first written back in cycle %0d, its warp started well after row 48 reached the sensor pins in cycle %0d, but it was accumulated",
-                       n, u_dma.tile_first_beat[n], row_48_cycle));
-    end
+    // band 2 waits for a row that never comes
+    repeat (4 * BLOCK_CYCLES_LIMIT)
+      @(posedge core_clk);
+    if (u_dma.written_beats[s] != 2 * BLOCKS_PER_BAND * BEATS_PER_TILE)
+      fail("a block of band 2 was written back without its bottom window row");
+    check_start_rule(index, 2 * BLOCKS_PER_BAND);
+    check_overrun_rule(index, BLOCKS_PER_BAND, 2 * BLOCKS_PER_BAND);
     if (u_dma.unchanged_tiles[s] == 0)
       fail("the early lines overwrote rows in use but no tile came back unchanged");
     expect_status_bit(STATUS_OVERRUN, 1, "early lines");
@@ -818,6 +957,53 @@ module mca_tb;
     check_irq_each_enable(status, "OVERRUN");
     check_progress(plan, u_dma.unchanged_tiles[s]);
     report_latency();
+  endtask
+
+  task automatic test_overrun();
+    int plan_a;
+    int plan_m;
+    int plan_b;
+    int bin_b;
+    int s;
+    string next_case;
+    load_case(0, case_name);
+    if (!$value$plusargs("next=%s", next_case))
+      next_case = "roll_up";
+    load_case(1, next_case);
+    bin_b = (params[0].bin + 4) % 10;
+    program_case(params[0], params[0].bin);
+    program_case(params[1], bin_b);
+    write_register(REG_IRQ_ENABLE, 32'h1F);
+
+    overrun_part(0, params[0].bin, 42, 2, 40, 48, plan_a);
+    clear_status();
+    send_blank(params[0]);
+
+    // partial band 0, truncating part 1
+    plan_m = u_dma.expect_slice(params[0].bin, 0, CHECK_NONE, 0);
+    short_clocks = params[0].line_clocks;
+    fork
+      send_rows(params[0], params[0].bin, 0, 16, 1, 16);
+    join_none
+    wait_tiles(plan_m, 13, slice_cycles(params[0], BLOCKS_PER_BAND), "blocks with 3 words of their bottom row");
+    repeat (8 * BLOCK_CYCLES_LIMIT)
+      @(posedge core_clk);
+    s = u_dma.slice_of_plan(plan_m);
+    if (u_dma.written_tiles(s) != 13)
+      fail($sformatf("%0d tiles written back with 3 words of row 16, blocks 0 to 12 need up to 2 and block 13 needs 6",
+                     u_dma.written_tiles(s)));
+    s = u_dma.slice_of_plan(plan_a);
+    if (!u_dma.ended[s] || u_dma.end_tiles[s] != 2 * BLOCKS_PER_BAND)
+      fail($sformatf("slice of part 1 ended %0d with %0d tiles, 80 were written back", u_dma.ended[s], u_dma.end_tiles[s]));
+    expect_status_bit(STATUS_TRUNCATED, 1, "slice of part 1 cut by the next marker");
+    clear_status();
+    send_blank(params[0]);
+
+    overrun_part(1, bin_b, 34, 3, 40, 46, plan_b);
+    s = u_dma.slice_of_plan(plan_m);
+    if (!u_dma.ended[s] || u_dma.end_tiles[s] != 13)
+      fail($sformatf("slice of 13 blocks ended %0d with %0d tiles", u_dma.ended[s], u_dma.end_tiles[s]));
+    expect_status_bit(STATUS_TRUNCATED, 1, "slice of 13 blocks cut by the next marker");
     finish_pass();
   endtask
 
@@ -1197,6 +1383,7 @@ module mca_tb;
     $display("cycle %0d: %0d tiles checked", core_cycle, blocks);
     expect_no_overrun("slice after the register checks");
     report_intervals(blocks, 0);
+    check_start_rule(0, blocks);
     report_latency();
     check_progress(plan, 0);
     finish_pass();
@@ -1318,6 +1505,7 @@ module mca_tb;
     $display("cycle %0d: %0d tiles of the slice after the sensor reset checked", core_cycle, blocks);
     expect_register(REG_STATUS, 32'h1F & ~(32'h1 << STATUS_SLICE_DONE), 32'h0, "slice after the sensor reset");
     report_intervals(blocks, 0);
+    check_start_rule(0, blocks);
     report_latency();
     check_progress(plan_b, 0);
     finish_pass();
@@ -1428,19 +1616,27 @@ module mca_tb;
     $display("cycle %0d: %0d tiles of the slice after all resets together checked", core_cycle, blocks);
     expect_register(REG_STATUS, 32'h0E, 32'h0, "slice after all resets together");
     report_intervals(blocks, 0);
+    check_start_rule(0, blocks);
     report_latency();
     check_progress(plan_c, 0);
     finish_pass();
   endtask
 
   // MAIN
+  // Design assertions stay off until every reset has been held for its minimum, since the reset
+  // synchronizers start from random states in some runs.
   initial begin
+    $assertoff;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("sensor_period_ns=%f", sensor_period_ns));
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("blocks=%d", check_blocks));
     void'($value$plusargs("long_row=%d", extra_pairs_row));
+    if ($value$plusargs("pause_row=%d", pause_row)) begin
+      pause_lines = 6;
+      void'($value$plusargs("pause_lines=%d", pause_lines));
+    end
     if (!$value$plusargs("case=%s", case_name))
       case_name = "workload";
     void'($urandom(seed));

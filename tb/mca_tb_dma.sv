@@ -97,6 +97,17 @@ module mca_tb_dma
     return -1;
   endfunction
 
+  // A new timed slice forgets the timing of the one before.
+  function automatic void time_plan(int id);
+    timed_plan = id;
+    foreach (tile_first_beat[t])
+      tile_first_beat[t] = -1;
+    foreach (tile_fetched[t])
+      tile_fetched[t] = -1;
+    foreach (tile_unchanged[t])
+      tile_unchanged[t] = 0;
+  endfunction
+
   function automatic int written_tiles(int s);
     return (s < 0) ? 0 : written_beats[s] / BEATS_PER_TILE;
   endfunction
@@ -115,6 +126,7 @@ module mca_tb_dma
   endtask
 
   // STREAM CONTROL
+  int     init_last_pairs = PAIRS_PER_LINE;  // pairs sent on row 511 of an INIT slice
   int     fetch_stall_percent = 0;
   int     write_stall_percent = 0;
   int     command_stall_percent = 0;
@@ -157,10 +169,15 @@ module mca_tb_dma
   // The DMA keeps a beat that it has offered but forgets every slice of the reset core. Beats up
   // to the third edge after the reset port falls still belong to the slice, because the reset is
   // taken through two flops.
+  // No handshake counts before the first core reset has acted, since a random start state can
+  // show any output until then.
   int reset_edges = 0;
+  bit powered_up = 0;
 
   always @(posedge core_clk) begin
     reset_edges <= core_rst_n ? 0 : reset_edges + 1;
+    if (!core_rst_n && reset_edges == 3)
+      powered_up = 1;
     if (!core_rst_n && reset_edges == 3)
       for (int s = 0; s < slices; s++)
         if (!ended[s])
@@ -221,7 +238,7 @@ module mca_tb_dma
         (!dma_cmd_valid || dma_cmd_end !== last_cmd_end || dma_cmd_bin !== last_cmd_bin ||
          (last_cmd_end && dma_cmd_tiles !== last_cmd_tiles)))
       fail("command changed before it was taken");
-    if (dma_cmd_valid && dma_cmd_ready) begin
+    if (powered_up && dma_cmd_valid && dma_cmd_ready) begin
       commands++;
       if (dma_cmd_end)
         take_end(int'(dma_cmd_bin), int'(dma_cmd_tiles));
@@ -266,7 +283,7 @@ module mca_tb_dma
   endfunction
 
   always @(posedge core_clk) begin
-    if (dma_rd_valid && dma_rd_ready) begin
+    if (powered_up && dma_rd_valid && dma_rd_ready) begin
       if (offered_stray) begin
         stray_taken++;
         offered_stray = 0;
@@ -364,7 +381,8 @@ module mca_tb_dma
         if (data !== start_value)
           report_mismatch(s, tile, beat, start_value, data, "expected unchanged");
       CHECK_INIT:
-        if (data !== init_beat(cases[slice_case[s]], tile, beat))
+        if ((data & init_mask(cases[slice_case[s]], tile, beat, init_last_pairs)) !==
+            (init_beat(cases[slice_case[s]], tile, beat) & init_mask(cases[slice_case[s]], tile, beat, init_last_pairs)))
           report_mismatch(s, tile, beat, init_beat(cases[slice_case[s]], tile, beat), data, "expected at the start vector");
       CHECK_EXACT_OR_UNCHANGED:
         if (tile < slice_check_tiles[s]) begin
@@ -403,7 +421,7 @@ module mca_tb_dma
     if (core_rst_n && reset_edges == 0 && last_wr_valid && !last_wr_ready &&
         (!dma_wr_valid || dma_wr_data !== last_wr_data || dma_wr_last !== last_wr_last))
       fail("write-back beat changed before it was taken");
-    if (dma_wr_valid && dma_wr_ready) begin
+    if (powered_up && dma_wr_valid && dma_wr_ready) begin
       int s;
       s = open_slice();
       if (s < 0)

@@ -29,8 +29,18 @@ package mca_tb_pkg;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
+  // SEARCH GEOMETRY
+  // The sizing chose three candidate rows, vertical offsets -1 to +1.
+  localparam int CANDIDATE_ROWS = 3;
+  localparam int DY_MIN = -(CANDIDATE_ROWS / 2);
+  localparam int SLICE_ROWS = 512;
+  localparam int RING_ROWS = 32;
+
   // Latency from the last candidate sample to the first tile write, exact by the specification.
   localparam int SPECIFIED_LATENCY = 21;
+
+  // Block start to the first tile write: last sample in S + 255 + 16 (V - 1), then the latency.
+  localparam int FIRST_WRITE_CYCLES = 255 + 16 * (CANDIDATE_ROWS - 1) + SPECIFIED_LATENCY;
   localparam int LATENCY_LIMIT = 24;
   localparam int BLOCK_CYCLES_LIMIT = 256;
 
@@ -136,6 +146,21 @@ package mca_tb_pkg;
       word[16 * k +: 16] = 16'(slice_pixel(params, row, column) << 4);
     end
     return word;
+  endfunction
+
+  // Pixels taken from the last row beyond its first last_pairs pairs are stale and not compared.
+  function automatic logic [63:0] init_mask(case_params_t params, int tile, int beat, int last_pairs);
+    logic [63:0] mask;
+    int row;
+    mask = '1;
+    row = clamp(16 * (tile / BLOCKS_PER_BAND) + beat / 4 + clamp(params.start_vy, -8, 8), 0, 511);
+    for (int k = 0; k < 4; k++) begin
+      int column;
+      column = clamp(16 * (tile % BLOCKS_PER_BAND) + 4 * (beat % 4) + k + clamp(params.start_vx, -64, 64), 0, 639);
+      if (row == 511 && column >= 2 * last_pairs)
+        mask[16 * k +: 16] = '0;
+    end
+    return mask;
   endfunction
 
   function automatic logic [31:0] bin_config_word(case_params_t params);

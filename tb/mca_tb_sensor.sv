@@ -13,6 +13,8 @@ module mca_tb_sensor
 
   int      current_row = -1;               // slice row of the line being sent, -1 between lines
   int      current_pair = -1;              // pair being driven in the current line
+  int      pair_row = -1;                  // slice row of the pair on the pins, -1 for no slice pair
+  int      pair_index = -1;                // its pair number in the line
   realtime last_marker_time = 0;
 
   initial begin
@@ -26,6 +28,8 @@ module mca_tb_sensor
 
   task automatic drive_idle();
     @(negedge sensor_clk);
+    pair_row = -1;
+    pair_index = -1;
     sensor_valid = 0;
     sensor_line_start = 0;
     sensor_slice_start = 0;
@@ -43,6 +47,8 @@ module mca_tb_sensor
       @(negedge sensor_clk);
       current_row = row;
       current_pair = pair;
+      pair_row = row;
+      pair_index = pair;
       sensor_valid = 1;
       sensor_pixel0 = 12'(slice_pixel(stimulus, row, 2 * pair));
       sensor_pixel1 = 12'(slice_pixel(stimulus, row, 2 * pair + 1));
@@ -62,6 +68,8 @@ module mca_tb_sensor
   task automatic send_stray(input int pairs, input bit line_start, input int idle_clocks);
     for (int pair = 0; pair < pairs; pair++) begin
       @(negedge sensor_clk);
+      pair_row = -1;
+      pair_index = -1;
       sensor_valid = 1;
       sensor_pixel0 = 12'($urandom);
       sensor_pixel1 = 12'($urandom);
@@ -75,6 +83,8 @@ module mca_tb_sensor
   // SLICE MARKER ALONE
   task automatic send_marker(input int bin, input int idle_clocks);
     @(negedge sensor_clk);
+    pair_row = -1;
+    pair_index = -1;
     sensor_valid = 1;
     sensor_pixel0 = 12'($urandom);
     sensor_pixel1 = 12'($urandom);
