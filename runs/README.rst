@@ -53,3 +53,12 @@ A record of each run's cause and fix is in the file named in the last column.
      - not run
      - 865,583
      - ``floorplan.rst``
+   * - first clock tree and route
+     - detailed route
+     - -0.220
+     - -0.369
+     - -0.073 (fast)
+     - not read
+     - not read
+     - 1,068,328
+     - ``first_route.rst``

@@ -1,0 +1,55 @@
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+ROUTING_OVERLAY = $(MCA_ROOT)/build/overlay/grade_routing.tcl
+BACKEND_TCL = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/backend.tcl
+
+.PHONY: cts route eco finish gds
+
+cts: $(MCA_BUILD)/6_cts.odb
+route: $(MCA_BUILD)/7_route.odb
+eco: $(MCA_BUILD)/8_eco.odb
+finish: $(MCA_BUILD)/9_finish.odb
+gds: $(MCA_BUILD)/mca.gds
+
+# INPUT HASHES
+$(MCA_BUILD)/6_cts.hash: $(MCA_BUILD)/5_place.odb $(OVERLAY) FORCE
+	$(call input_hash,$(MCA_BUILD)/5_place.odb $(MCA_SDC) $(OVERLAY) $(ROUTING_OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/cts.tcl)
+$(MCA_BUILD)/7_route.hash: $(MCA_BUILD)/6_cts.odb FORCE
+	$(call input_hash,$(MCA_BUILD)/6_cts.odb $(MCA_SDC) $(OVERLAY) $(ROUTING_OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/route.tcl)
+$(MCA_BUILD)/8_eco.hash: $(MCA_BUILD)/7_route.odb FORCE
+	$(call input_hash,$(MCA_BUILD)/7_route.odb $(MCA_BUILD)/7_route_slow.spef $(MCA_BUILD)/7_route_fast.spef $(MCA_SDC) $(OVERLAY) $(ROUTING_OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/eco.tcl)
+$(MCA_BUILD)/9_finish.hash: $(MCA_BUILD)/8_eco.odb FORCE
+	$(call input_hash,$(MCA_BUILD)/8_eco.odb $(MCA_SDC) $(OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/finish.tcl)
+$(MCA_BUILD)/mca.gds.hash: $(MCA_BUILD)/9_finish.odb FORCE
+	$(call input_hash,$(MCA_BUILD)/9_finish.def $(FLOW_DIR)/gds.py)
+
+# OPENROAD STAGES
+define backend_stage
+	MCA_IN=$(2) MCA_OUT=$@ MCA_SDC=$(MCA_SDC) $(OPENROAD) $(FLOW_DIR)/$(1) > $(@:.odb=.log) 2>&1 \
+	  || { tail -20 $(@:.odb=.log); rm -f $@; exit 1; }
+	@grep -h -E '^(STAGE|TIMING|CLOCK|TRUNK|ECO)' $(@:.odb=.log)
+endef
+
+$(MCA_BUILD)/6_cts.odb: $(MCA_BUILD)/6_cts.hash
+	$(call backend_stage,cts.tcl,$(MCA_BUILD)/5_place.odb)
+
+$(MCA_BUILD)/7_route.odb: $(MCA_BUILD)/7_route.hash
+	$(call backend_stage,route.tcl,$(MCA_BUILD)/6_cts.odb)
+
+$(MCA_BUILD)/8_eco.odb: $(MCA_BUILD)/8_eco.hash
+	$(call backend_stage,eco.tcl,$(MCA_BUILD)/7_route.odb)
+
+$(MCA_BUILD)/9_finish.odb: $(MCA_BUILD)/9_finish.hash
+	$(call backend_stage,finish.tcl,$(MCA_BUILD)/8_eco.odb)
+
+# GDS
+# KLayout streams the DEF with the kit's layer map and merges the standard
+# cells' and the SRAMs' layouts.
+$(MCA_BUILD)/mca.gds: $(MCA_BUILD)/mca.gds.hash
+	klayout -zz -r $(FLOW_DIR)/gds.py -rd design=mca -rd def_file=$(MCA_BUILD)/9_finish.def -rd out_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lef_files="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAM_MACROS),$(SRAM_LIB_DIR)/lef/$(m).lef)" \
+	  -rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MACROS),$(SRAM_LIB_DIR)/gds/$(m).gds)" \
+	  > $(MCA_BUILD)/mca.gds.log 2>&1 || { tail -20 $(MCA_BUILD)/mca.gds.log; rm -f $@; exit 1; }
+	@grep -h -E '^(GDS|ERROR)' $(MCA_BUILD)/mca.gds.log

@@ -1,0 +1,390 @@
+# CLOCK NETWORK
+# Walks each clock from its port through buffers, inverters and clock gates.
+# A trunk net drives only further clock stages; a leaf net drives registers
+# or macros. Sinks are sorted into registers behind a clock gate, other
+# registers, and macro clock pins.
+proc walk_clock { port } {
+  return [walk_clock_net [[[ord::get_db_block] findBTerm $port] getNet] 0]
+}
+
+proc walk_clock_net { root gated } {
+  set result [dict create trunks {} leaves {} gated {} ungated {} macros {} gates {}]
+  set queue [list [list $root $gated]]
+  while { [llength $queue] > 0 } {
+    lassign [lindex $queue 0] net gated
+    set queue [lrange $queue 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match sg13g2_antennanp $master] } {
+        continue
+      } elseif { [regexp {^sg13g2_(buf|inv|dlygate)} $master] } {
+        set output [[$inst getFirstOutput] getNet]
+        if { $output != "NULL" } {
+          lappend queue [list $output $gated]
+        }
+      } elseif { [string match *lgcp* $master] } {
+        dict lappend result gates $inst
+        lappend queue [list [[$inst findITerm GCLK] getNet] 1]
+      } elseif { [[$inst getMaster] isBlock] } {
+        dict lappend result macros $iterm
+        incr sinks
+      } else {
+        dict lappend result [expr {$gated ? "gated" : "ungated"}] $iterm
+        incr sinks
+      }
+    }
+    dict lappend result [expr {$sinks > 0 ? "leaves" : "trunks"}] $net
+  }
+  return $result
+}
+
+proc sta_pins { iterms } {
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [sta::find_pin [$iterm getName]]
+  }
+  return $pins
+}
+
+# Arrival spread of a group of clock pins at the current corner's timing.
+proc report_arrivals { label pins } {
+  set count 0
+  set sum 0.0
+  set low 1e9
+  set high -1e9
+  set slew 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival == "" || $arrival == "INF" } {
+      continue
+    }
+    incr count
+    set sum [expr {$sum + $arrival}]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  if { $count > 0 } {
+    puts [format "CLOCK %-24s pins %5d arrival %.3f mean %.3f max %.3f slew %.3f" \
+      $label $count $low [expr {$sum / $count}] $high $slew]
+    return [expr {$sum / $count}]
+  }
+  return 0.0
+}
+
+proc mean_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# FANOUT
+# A tree buffer with more than 8 loads is cloned, each copy taking a share
+# of the loads, in order of their x position.
+proc split_clock_fanout { } {
+  set block [ord::get_db_block]
+  set count 0
+  foreach port {core_clk ctrl_clk sensor_clk} {
+    set tree [walk_clock $port]
+    foreach net [concat [dict get $tree trunks] [dict get $tree leaves]] {
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" } {
+        continue
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+        }
+      }
+      if { [llength $loads] <= 8 } {
+        continue
+      }
+      set loads [lsort -integer -index 0 $loads]
+      set inst [$driver getInst]
+      set input [[lindex [$inst getITerms] 0] getNet]
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] } {
+          set input [$iterm getNet]
+        }
+      }
+      set groups [expr {([llength $loads] + 7) / 8}]
+      set size [expr {([llength $loads] + $groups - 1) / $groups}]
+      for { set group 1 } { $group < $groups } { incr group } {
+        set share {}
+        foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+          lappend share [lindex $load 1]
+        }
+        set clone [insert_branch $input $share [$net getName]_$group]
+        $clone swapMaster [$inst getMaster]
+        incr count
+      }
+    }
+  }
+  puts "CLOCK $count buffers added for fanout"
+}
+
+# TRUNK RULE
+proc assign_trunk_rule { } {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule $::grade_trunk_rule]
+  set count 0
+  foreach port {core_clk ctrl_clk sensor_clk} {
+    foreach net [dict get [walk_clock $port] trunks] {
+      $net setNonDefaultRule $rule
+      $net setSigType CLOCK
+      incr count
+    }
+  }
+  puts "TRUNK $count nets on rule $::grade_trunk_rule"
+}
+
+# REPORTS
+# Slow-corner arrivals of every clock's sinks, gate loads and the slack at
+# both corners.
+proc report_clock_tree { stage } {
+  foreach port {core_clk ctrl_clk sensor_clk} {
+    set tree [walk_clock $port]
+    foreach group {ungated gated macros} {
+      if { [llength [dict get $tree $group]] > 0 } {
+        report_arrivals "$stage $port $group" [sta_pins [dict get $tree $group]]
+      }
+    }
+    foreach gate [dict get $tree gates] {
+      set flops 0
+      set stages 0
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        if { [regexp {^sg13g2_(buf|inv)} [[[$iterm getInst] getMaster] getName]] } {
+          incr stages
+        } else {
+          incr flops
+        }
+      }
+      if { $flops > 5 || ($flops > 0 && $stages > 0) } {
+        puts "CLOCK $stage gate [$gate getName] drives $flops registers and $stages buffers"
+      }
+    }
+  }
+}
+
+proc report_timing_summary { stage } {
+  foreach corner {slow fast} {
+    puts [format "TIMING %s %s setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f" $stage $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  set path [file rootname $::env(MCA_OUT)]_$stage.drv
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $path
+  set file [open $path]
+  set text [read $file]
+  close $file
+  puts "TIMING $stage limit_violations [regexp -all {VIOLATED} $text]"
+}
+
+# CLOCK BRANCHES
+# A buffer that takes one clock pin off its net, placed beside that pin.
+proc insert_clock_buffer { iterm name } {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set branch [odb::dbNet_create $block ${name}_net]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set box [[$iterm getInst] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  $iterm connect $branch
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  $branch setSigType CLOCK
+  return $buffer
+}
+
+# A buffer on a net that takes over some of its loads, placed at their
+# middle.
+proc insert_branch { net loads name } {
+  set block [ord::get_db_block]
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set branch [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${name}_root]
+  $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  $branch setSigType CLOCK
+  return $buffer
+}
+
+# The port's net splits into a register branch and an early branch for
+# the clock gates and macros. The tree builder takes every cell on a net
+# as a sink of that net's tree, so both branch buffers sit alone on the
+# port's net and each branch gets a tree of its own.
+proc split_clock { port } {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set early {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { ![$iterm isInputSignal] } {
+      continue
+    } elseif { [$master isBlock] || [string match *lgcp* [$master getName]] } {
+      lappend early $iterm
+    } else {
+      lappend registers $iterm
+    }
+  }
+  insert_branch $net $registers ${port}_registers
+  if { [llength $early] > 0 } {
+    insert_branch $net $early ${port}_early
+  }
+  puts "CLOCK $port: [llength $registers] registers, [llength $early] gates and macro pins"
+}
+
+# Each gate drives one strong buffer beside it, which drives the gate's tree.
+proc buffer_gates { port } {
+  foreach gate [dict get [walk_clock $port] gates] {
+    set net [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    set buffer [insert_branch $net $loads [$net getName]_buffered]
+    $buffer setLocation {*}[$gate getLocation]
+  }
+}
+
+proc subtree_mean { net } {
+  set tree [walk_clock_net $net 1]
+  return [mean_arrival [sta_pins [concat [dict get $tree gated] [dict get $tree ungated]]]]
+}
+
+# Delays the earlier subtrees of a clock until the mean arrivals of its
+# ungated registers and of each gate's registers lie within half a buffer
+# stage of the latest. The reference clock, where given, sets the target
+# for the whole tree instead.
+proc balance_clock { port { reference "" } } {
+  set block [ord::get_db_block]
+  set step 0.16
+  set inserted 0
+  set root [[$block findInst ${port}_registers_root] findITerm A]
+  for { set round 0 } { $round < 4 } { incr round } {
+    estimate_parasitics -placement
+    set tree [walk_clock $port]
+    set groups [list [list $root [mean_arrival [sta_pins [dict get $tree ungated]]]]]
+    if { $reference == "" } {
+      foreach gate [dict get $tree gates] {
+        lappend groups [list [$gate findITerm CLK] [subtree_mean [[$gate findITerm GCLK] getNet]]]
+      }
+    }
+    if { $round == 0 } {
+      set target 0.0
+      foreach group $groups {
+        set target [expr {max($target, [lindex $group 1])}]
+      }
+      if { $reference != "" } {
+        set target [mean_arrival [sta_pins [dict get [walk_clock $reference] ungated]]]
+      }
+    }
+    set late 0
+    foreach group $groups {
+      lassign $group iterm mean
+      set count [expr {int(($target - $mean) / $step + 0.5)}]
+      for { set index 0 } { $index < $count } { incr index } {
+        insert_clock_buffer $iterm ${port}_delay_$inserted
+        incr inserted
+        incr late
+      }
+    }
+    if { $late == 0 } {
+      break
+    }
+  }
+  puts [format "CLOCK %s: %d delay buffers, target %.3f ns" $port $inserted $target]
+}
+
+# PARASITICS
+# The kit's extraction rules are nominal only. The slow corner takes 12%
+# more capacitance and the fast one 12% less, the spread of the kit's other
+# rule sets.
+proc extract_corners { stem } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $stem.spef
+  set file [open $stem.spef]
+  set text [read $file]
+  close $file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set file [open ${stem}_$corner.spef w]
+    puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $file
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}
+
+# REBUFFER CHAINS
+# Setup repair on global-route parasitics can string dozens of small
+# rebuffer cells in series on one net and then fail on it. Every rebuffer
+# cell that drives or is driven by another one is removed. remove_buffers
+# strips every buffer, the clock tree too, when given no names, so it runs
+# only on a list that is not empty.
+proc remove_rebuffer_chains { } {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match rebuffer* [$inst getName]] } {
+      continue
+    }
+    set neighbours {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        lappend neighbours [[$other getInst] getName]
+      }
+    }
+    foreach name $neighbours {
+      if { $name != [$inst getName] && [string match rebuffer* $name] } {
+        lappend names [$inst getName]
+        break
+      }
+    }
+  }
+  if { [llength $names] > 0 } {
+    remove_buffers {*}$names
+  }
+  puts "REPAIR [llength $names] chained rebuffer cells removed"
+}
+
+# CONSTRAINTS
+# The flow leaves scan_en free so that the shift paths through the scan
+# muxes get hold repair. Every sign-off mode holds it constant, so paths
+# from the port itself are no paths there, and repair is kept off them.
+proc read_flow_sdc { } {
+  set ::clock_tree_built 1
+  read_sdc $::env(MCA_SDC)
+  if { [info exists ::env(MCA_SCAN_EN_FREE)] && $::env(MCA_SCAN_EN_FREE) } {
+    set_false_path -from [get_ports scan_en]
+  }
+}
