@@ -665,6 +665,7 @@ module mca_tb;
       u_dma.fetch_stall_percent = 20;
       u_dma.write_stall_percent = 20;
       u_dma.command_stall_percent = 30;
+      u_dma.command_hold = 3;
       u_dma.last_beat_delay = 40;
       u_dma.write_hold_slice = 0;
       u_dma.write_hold_tile = 36;

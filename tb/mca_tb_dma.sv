@@ -130,6 +130,8 @@ module mca_tb_dma
   int     fetch_stall_percent = 0;
   int     write_stall_percent = 0;
   int     command_stall_percent = 0;
+  int     command_hold = 0;                // cycles that every command waits for dma_cmd_ready
+  int     command_waited = 0;
   int     last_beat_delay = 0;             // cycles before the last beat of every fourth tile
   int     write_hold_slice = -1;           // hold dma_wr_ready low for write_hold_cycles
   int     write_hold_tile = -1;            // when this tile's beat write_hold_beat is presented
@@ -250,7 +252,11 @@ module mca_tb_dma
     last_cmd_end <= dma_cmd_end;
     last_cmd_bin <= dma_cmd_bin;
     last_cmd_tiles <= dma_cmd_tiles;
-    dma_cmd_ready <= !chance(command_stall_percent);
+    if (dma_cmd_valid && dma_cmd_ready)
+      command_waited = 0;
+    else if (dma_cmd_valid)
+      command_waited++;
+    dma_cmd_ready <= command_waited >= command_hold && !chance(command_stall_percent);
   end
 
   // FETCH STREAM
