@@ -378,6 +378,32 @@ Synthesis gives 41,775 standard cells with 674,476 um2 of cell area (ABC's buffe
 At 52% starting utilization, with the part of the 250 x 250 um keep-out that lies inside the core added, the 3:2 die is 2,512.80 x 1,678.32 um (core 2,472.48 x 1,632.96 um, with margins of 20.16 um at the sides and 22.68 um at the top and bottom).
 Rounding the core to whole sites and rows leaves 51.89% starting utilization.
 
+The outline stays fixed from here on, and the floorplan takes these die and core figures as they are.
+The requirement gives the starting utilization as a whole percent, so the rounding allowance is half a point: a later netlist must give between 51.5% and 52.5% on this outline.
+The utilization check reports that figure for the current netlist.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Cells and utilization after it
+   * - Each engine takes its chain select from a register of its own (48 copies of ``row_select`` in place of 3).
+     - The sign-off of the first full pass missed setup by 0.050 ns from ``row_select[0]`` to ``sad[15]`` of engine row 0, column 13. One register drove 128 multiplexer selects through a buffer tree (1.8 ns from its clock pin to the multiplexer output at the slow corner) ahead of 6 ns of absolute difference and sum.
+     - 41,971 cells, 676,944 um2, 51.95%
+
+Clock trunks
+------------
+
+Every clock net except the last stage to the registers is a trunk, and a net that drives any further clock stage counts as one even where it also drives registers.
+Trunks carry the doubled rule (0.4 um width and 0.42 um spacing) on Metal4 and Metal5.
+Below Metal4 a trunk may only reach its pins.
+Each sink of a trunk is a buffer or gate input on Metal1, which the router reaches through a via stack and short Metal2 and Metal3 stubs to the nearest Metal4 track that leaves room for the doubled spacing.
+That track can lie up to about ten 0.48 um tracks from the pin, so wires below Metal4 are accepted within 5 um of a pin of the same net.
+A longer wire there is routing rather than access.
+
 Unit boundaries
 ---------------
 

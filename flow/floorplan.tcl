@@ -24,28 +24,21 @@ repair_tie_fanout -separation 2 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
 remove_buffers
 
 # DIE AND CORE
-# The core must hold the cells and macros at the starting utilization plus
-# the part of the keep-out that lies inside it. The core edges fall on whole
-# sites and rows, and the die is 3:2 with the margins all round, so
-# (1.5 h - 2 mx)(h - 2 my) = core area gives the die height h.
-set utilization 0.52
+# The outline was frozen with the RTL (specification, section RTL freeze),
+# where its derivation from the synthesized area is kept: the 3:2 die at 52%
+# starting utilization, the core on whole sites and rows with the margins
+# all round. A later netlist keeps it; the utilization check reports what
+# the netlist now fills.
 set keepout 250.0
 set site_width 0.48
 set row_height 3.78
-set margin_x [expr {ceil(20.0 / $site_width) * $site_width}]
-set margin_y [expr {ceil(20.0 / $row_height) * $row_height}]
-
+set die_width 2512.80
+set die_height 1678.32
+set margin_x 20.16
+set margin_y 22.68
+set core_width [expr {$die_width - 2.0 * $margin_x}]
+set core_height [expr {$die_height - 2.0 * $margin_y}]
 set keepout_in_core [expr {($keepout - $margin_x) * ($keepout - $margin_y)}]
-set core_area [expr {($cell_area + $macro_area) / $utilization + $keepout_in_core}]
-set a 1.5
-set b [expr {-(3.0 * $margin_y + 2.0 * $margin_x)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set die_height [expr {(-$b + sqrt($b ** 2 - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-set core_height [expr {ceil(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
-set core_width [expr {ceil((1.5 * $die_height - 2.0 * $margin_x) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin_x}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
 set core_lx $margin_x
 set core_ly $margin_y
 set core_ux [expr {$margin_x + $core_width}]

@@ -8,7 +8,7 @@ module mca_sad_array
   input  logic [7:0]                            cur_sample,
   input  logic [CANDIDATE_ROWS-1:0]             row_valid,
   input  logic [CANDIDATE_ROWS-1:0]             row_first,
-  input  logic [CANDIDATE_ROWS-1:0]             row_select,
+  input  logic [CANDIDATE_ROWS-1:0][15:0]      row_select,     // one copy for each engine
   input  logic [1:0][15:0][7:0]                 chain_samples,
   output logic [CANDIDATE_ROWS-1:0][15:0][15:0] sad
 );
@@ -50,7 +50,7 @@ module mca_sad_array
         .valid     (row_valid[ky]),
         .first     (row_first[ky]),
         .current   (delay_q[16 * ky]),
-        .candidate (chain_samples[row_select[ky]][kx]),
+        .candidate (chain_samples[row_select[ky][kx]][kx]),
         .sad       (sad[ky][kx])
       );
     end

@@ -33,7 +33,7 @@ module mca_search
   logic [1:0][3:0]                       context_phase;
   logic [CANDIDATE_ROWS-1:0]             row_valid;
   logic [CANDIDATE_ROWS-1:0]             row_first;
-  logic [CANDIDATE_ROWS-1:0]             row_select;
+  logic [CANDIDATE_ROWS-1:0][15:0]       row_select;
   logic                                  tree_valid;
   logic [2:0]                            tree_row;
   logic                                  tree_context;

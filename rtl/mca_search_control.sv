@@ -12,7 +12,7 @@ module mca_search_control
   output logic [1:0][3:0]           context_phase,   // p mod 16 of each context
   output logic [CANDIDATE_ROWS-1:0] row_valid,
   output logic [CANDIDATE_ROWS-1:0] row_first,
-  output logic [CANDIDATE_ROWS-1:0] row_select,
+  output logic [CANDIDATE_ROWS-1:0][15:0] row_select,  // one copy for each engine of a row
   output logic                      tree_valid,
   output logic [2:0]                tree_row,
   output logic                      tree_context,
@@ -115,11 +115,26 @@ module mca_search_control
     if (!rst_n) begin
       row_valid  <= '0;
       row_first  <= '0;
-      row_select <= '0;
     end else begin
       row_valid  <= row_valid_next;
       row_first  <= row_first_next;
-      row_select <= row_select_next;
+    end
+  end
+
+  // Each engine takes its chain select from a register of its own, beside it. One register
+  // a row drove 128 multiplexer selects through a buffer tree, at the head of the engines'
+  // absolute difference and sum, the longest path of the block. The copies are kept apart
+  // in synthesis, which would merge them back into one.
+  for (genvar ky = 0; ky < CANDIDATE_ROWS; ky++) begin : g_select_row
+    for (genvar kx = 0; kx < 16; kx++) begin : g_select
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          row_select[ky][kx] <= 1'b0;
+        end else begin
+          row_select[ky][kx] <= row_select_next[ky];
+        end
+      end
     end
   end
 

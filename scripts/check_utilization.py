@@ -7,8 +7,12 @@ try:
 except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-exit", "-no_init", "-no_splash", *sys.argv])
 
+# The outline is frozen (specification, section RTL freeze), so this reports
+# the starting utilization that the current netlist gives on it. The
+# requirement states 52% to the whole percent, so the rounding allowance is
+# half a point either way.
 UTILIZATION_PCT = 52.0
-TOLERANCE_PCT = 1.0
+TOLERANCE_PCT = 0.5
 # Synthesis leaves ABC's buffers in the netlist, and the floorplan removes them
 # before it sizes the core, so they count for neither.
 BUFFER = re.compile(r"sg13g2_buf_\d+$")
@@ -91,7 +95,7 @@ print(f"standard cells   {cells:7d}  {cell_area:12.0f} um2  ({buffers} buffers, 
 print(f"macros           {macros:7d}  {macro_area:12.0f} um2")
 print(f"core                       {core_area:12.0f} um2")
 print(f"keep-out in core           {keepout_area:12.0f} um2")
-print(f"utilization      {utilization:.2f}% (target {UTILIZATION_PCT:g}% +/- {TOLERANCE_PCT:g})")
+print(f"utilization      {utilization:.2f}% (target {UTILIZATION_PCT:g}% +/- {TOLERANCE_PCT:g}, the rounding allowance)")
 passed = abs(utilization - UTILIZATION_PCT) <= TOLERANCE_PCT
 print("check_utilization:", "PASS" if passed else "FAIL")
 sys.exit(0 if passed else 1)

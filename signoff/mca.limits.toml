@@ -96,3 +96,9 @@ max = 256
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# Outline frozen at RTL freeze: 2,512.80 x 1,678.32 um (3:2), 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4217000
+max = 4217600
