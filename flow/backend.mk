@@ -28,7 +28,7 @@ $(MCA_BUILD)/9_final.gds.hash: $(MCA_BUILD)/9_final.odb FORCE
 define backend_stage
 	MCA_IN=$(2) MCA_OUT=$@ MCA_SDC=$(MCA_SDC) $(OPENROAD) $(FLOW_DIR)/$(1) > $(@:.odb=.log) 2>&1 \
 	  || { tail -20 $(@:.odb=.log); rm -f $@; exit 1; }
-	@grep -h -E '^(STAGE|TIMING|CLOCK|TRUNK|ECO)' $(@:.odb=.log)
+	@grep -h -E '^(STAGE|TIMING|CLOCK|TRUNK|ECO|ANTENNA)' $(@:.odb=.log)
 endef
 
 $(MCA_BUILD)/6_cts.odb: $(MCA_BUILD)/6_cts.hash
@@ -37,8 +37,26 @@ $(MCA_BUILD)/6_cts.odb: $(MCA_BUILD)/6_cts.hash
 $(MCA_BUILD)/7_route.odb: $(MCA_BUILD)/7_route.hash
 	$(call backend_stage,route.tcl,$(MCA_BUILD)/6_cts.odb)
 
+# ECO LOOP
+# Each round repairs what the last extraction shows and routes every net
+# again. A round with nothing to repair ends the loop, and the last routed
+# round becomes the ECO's database.
+ECO_ROUNDS = 3
+
 $(MCA_BUILD)/8_eco.odb: $(MCA_BUILD)/8_eco.hash
-	$(call backend_stage,eco.tcl,$(MCA_BUILD)/7_route.odb)
+	rm -f $(MCA_BUILD)/8_eco_round*
+	@last=$(MCA_BUILD)/7_route; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  out=$(MCA_BUILD)/8_eco_round$$round; \
+	  MCA_IN=$$last.odb MCA_OUT=$$out.odb MCA_SDC=$(MCA_SDC) $(OPENROAD) $(FLOW_DIR)/eco.tcl > $$out.log 2>&1 \
+	    || { tail -20 $$out.log; exit 1; }; \
+	  grep -h -E '^(TIMING|ECO|ANTENNA)' $$out.log | sed "s/^/round $$round: /"; \
+	  if grep -q '^ECO converged' $$out.log; then break; fi; \
+	  last=$$out; \
+	done; \
+	if ! grep -q '^ECO converged' $$out.log; then echo "ECO: not converged after $(ECO_ROUNDS) rounds"; fi; \
+	cp $$last.odb $@ && cp $${last}_slow.spef $(MCA_BUILD)/8_eco_slow.spef && cp $${last}_fast.spef $(MCA_BUILD)/8_eco_fast.spef \
+	  && cat $(MCA_BUILD)/8_eco_round*.log > $(MCA_BUILD)/8_eco.log
 
 $(MCA_BUILD)/9_final.odb: $(MCA_BUILD)/9_final.hash
 	$(call backend_stage,finish.tcl,$(MCA_BUILD)/8_eco.odb)

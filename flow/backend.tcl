@@ -5,9 +5,10 @@ set_thread_count 8
 
 # CLOCK NETWORK
 # Walks each clock from its port through buffers, inverters and clock gates.
-# A trunk net drives only further clock stages; a leaf net drives registers
-# or macros. Sinks are sorted into registers behind a clock gate, other
-# registers, and macro clock pins.
+# A trunk net drives further clock stages, whatever else it drives; a leaf
+# net is a last stage, which drives registers or macros only. Sinks are
+# sorted into registers behind a clock gate, other registers, and macro
+# clock pins.
 proc walk_clock { port } {
   return [walk_clock_net [[[ord::get_db_block] findBTerm $port] getNet] 0]
 }
@@ -18,7 +19,7 @@ proc walk_clock_net { root gated } {
   while { [llength $queue] > 0 } {
     lassign [lindex $queue 0] net gated
     set queue [lrange $queue 1 end]
-    set sinks 0
+    set stages 0
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         continue
@@ -31,19 +32,19 @@ proc walk_clock_net { root gated } {
         set output [[$inst getFirstOutput] getNet]
         if { $output != "NULL" } {
           lappend queue [list $output $gated]
+          incr stages
         }
       } elseif { [string match *lgcp* $master] } {
         dict lappend result gates $inst
         lappend queue [list [[$inst findITerm GCLK] getNet] 1]
+        incr stages
       } elseif { [[$inst getMaster] isBlock] } {
         dict lappend result macros $iterm
-        incr sinks
       } else {
         dict lappend result [expr {$gated ? "gated" : "ungated"}] $iterm
-        incr sinks
       }
     }
-    dict lappend result [expr {$sinks > 0 ? "leaves" : "trunks"}] $net
+    dict lappend result [expr {$stages > 0 ? "trunks" : "leaves"}] $net
   }
   return $result
 }
@@ -357,4 +358,136 @@ proc read_flow_sdc { } {
   if { [info exists ::env(MCA_SCAN_EN_FREE)] && $::env(MCA_SCAN_EN_FREE) } {
     set_false_path -from [get_ports scan_en]
   }
+}
+
+# DESIGN REPAIR
+# The functional constraints hold scan_mode by case analysis, which hides its
+# buffer tree to the clock gates' test enables from repair, so every design
+# repair lifts the case meanwhile.
+proc repair_design_all { } {
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
+proc count_diodes { } {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] == "sg13g2_antennanp" } {
+      incr count
+    }
+  }
+  return $count
+}
+
+# PLACEMENT STATE
+# A net is routed again when its pins changed, or when one of its cells was
+# added, resized, moved or flipped. Legalization can flip a cell in place,
+# which moves its pins without moving its origin.
+proc net_pins { net } {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names [$iterm getName]
+  }
+  return [lsort $names]
+}
+
+proc record_state { } {
+  global cell_state net_state
+  array unset cell_state
+  array unset net_state
+  foreach inst [[ord::get_db_block] getInsts] {
+    set cell_state([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] } {
+      set net_state([$net getName]) [net_pins $net]
+    }
+  }
+}
+
+# Destroys the wires of every routed net that changed since record_state,
+# and returns their names.
+proc unroute_changed { } {
+  global cell_state net_state
+  set touched {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net getWire] == "NULL" } {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr {![info exists net_state($name)] || $net_state($name) != [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if { ![info exists cell_state($inst_name)]
+           || $cell_state($inst_name) != [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
+        set changed 1
+      }
+    }
+    if { $changed } {
+      odb::dbWire_destroy [$net getWire]
+      lappend touched $name
+    }
+  }
+  return $touched
+}
+
+# TRUNK ACCESS
+# The global router gives a trunk guides on Metal1 to Metal3 over each whole
+# pin gcell (7.2 um), and the detailed router then joined nearby pins there
+# instead of on Metal4. Below Metal4 the guides are cut to the pins' own
+# surroundings, so that only the access stacks stay there.
+proc tighten_trunk_guides { reach } {
+  set block [ord::get_db_block]
+  set distance [ord::microns_to_dbu $reach]
+  set nets 0
+  set guides 0
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if { $rule == "NULL" || [$rule getName] != $::grade_trunk_rule } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [$iterm getBBox]
+    }
+    set lower {}
+    set upper 0
+    foreach guide [$net getGuides] {
+      if { [[$guide getLayer] getName] in {Metal1 Metal2 Metal3} } {
+        lappend lower $guide
+      } else {
+        set upper 1
+      }
+    }
+    # A short trunk can have no guide above Metal3 at all.
+    if { !$upper } {
+      continue
+    }
+    set access {}
+    foreach guide $lower {
+      set box [$guide getBox]
+      set cut 0
+      foreach pin $pins {
+        if { [$pin xMax] < [$box xMin] || [$pin xMin] > [$box xMax] || [$pin yMax] < [$box yMin] || [$pin yMin] > [$box yMax] } {
+          continue
+        }
+        lappend access [list [$guide getLayer] [$guide getViaLayer] [$guide isConnectedToTerm] \
+          [expr {[$pin xMin] - $distance}] [expr {[$pin yMin] - $distance}] [expr {[$pin xMax] + $distance}] [expr {[$pin yMax] + $distance}]]
+        set cut 1
+      }
+      if { $cut } {
+        odb::dbGuide_destroy $guide
+        incr guides
+      }
+    }
+    foreach entry [lsort -unique $access] {
+      lassign $entry layer via term x0 y0 x1 y1
+      set guide [odb::dbGuide_create $net $layer $via [odb::Rect x $x0 $y0 $x1 $y1] 0]
+      $guide setIsConnectedToTerm $term
+    }
+    incr nets
+  }
+  puts "TRUNK $guides guides below Metal4 on $nets trunks cut to [format %g $reach] um around the pins"
 }

@@ -4,14 +4,6 @@ load_design $::env(MCA_IN)
 source $::env(MCA_ROOT)/build/overlay/grade_routing.tcl
 set_routing_layers -signal Metal2-Metal5 -clock [join $::grade_trunk_layers -]
 
-# SCAN MODE
-# The functional constraints hold scan_mode by case analysis, so the repair
-# at placement left its net unbuffered. It is repaired with the case lifted.
-unset_case_analysis [get_ports scan_mode]
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports scan_mode]
-
 # BRANCHES
 # The SRAM read path binds, so the macros take their clock from an early
 # branch of their own, well ahead of the registers. The clock gates share

@@ -62,7 +62,7 @@ $(MCA_BUILD)/1_synth.odb: $(MCA_BUILD)/1_synth.hash
 define stage
 	MCA_IN=$(2) MCA_OUT=$@ MCA_SDC=$(MCA_SDC) $(OPENROAD) $(FLOW_DIR)/$(1) > $(@:.odb=.log) 2>&1 \
 	  || { tail -20 $(@:.odb=.log); rm -f $@; exit 1; }
-	@grep -h -E '^(STAGE|FLOORPLAN|SCAN|CHAIN)' $(@:.odb=.log)
+	@grep -h -E '^(STAGE|FLOORPLAN|SCAN|CHAIN|PINROW)' $(@:.odb=.log)
 endef
 
 $(MCA_BUILD)/2_floorplan.odb: $(MCA_BUILD)/2_floorplan.hash

@@ -18,10 +18,21 @@ global_route -congestion_iterations 30 -congestion_report_file $stem.congestion.
 estimate_parasitics -global_routing
 report_timing_summary grt_before_repair
 
+# ANTENNAS
+# Diodes go in first, so that the design repair below sees their load.
+# Added after it, in an earlier pass, they pushed nets past the slew limit.
+set diodes [count_diodes]
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+global_connect
+puts "ANTENNA grt [expr {[count_diodes] - $diodes}] diodes before design repair"
+
 # REPAIR
 # A fifth of each slew and capacitance limit is kept in hand: extraction
 # after detailed routing reads longer wires than the global routes.
-repair_design -slew_margin 20 -cap_margin 20
+estimate_parasitics -global_routing
+report_timing_summary grt_antennas
+repair_design_all
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stem.congestion_repair_design.rpt
@@ -35,10 +46,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stem.congestion_repair_timing.rpt
 
-# ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# Nets that the repairs made or lengthened get their diodes too.
+set diodes [count_diodes]
+repair_antennas sg13g2_antennanp -iterations 2 -ratio_margin 10
 check_placement -verbose
 global_connect
+puts "ANTENNA grt [expr {[count_diodes] - $diodes}] diodes after design repair"
 check_antennas -report_file $stem.antenna_grt.rpt
 
 estimate_parasitics -global_routing
@@ -48,13 +61,18 @@ report_timing_summary grt
 write_db ${stem}_grt.odb
 
 # DETAILED ROUTE
+tighten_trunk_guides 2.4
 set route_args [list -output_drc $stem.drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
-# Diodes added after routing need another pass of the router.
+# Diodes added after routing need another pass of the router. Their
+# legalization moves the cells around them, whose nets are routed again too.
 for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
+  record_state
+  set diodes [count_diodes]
   repair_antennas sg13g2_antennanp -iterations 1
   global_connect
+  puts "ANTENNA route round $round: [expr {[count_diodes] - $diodes}] diodes, [llength [unroute_changed]] nets rerouted"
   detailed_route {*}$route_args
 }
 check_antennas -report_file $stem.antenna.rpt
