@@ -4,7 +4,7 @@ BUILD   := build
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint model cases bench function early check-floorplan check-overlay ci signoff own-checks power-sources clean
+.PHONY: all lint model cases bench function early check-floorplan check-overlay ci signoff own-checks check-views power-sources picture clean
 
 all: place
 
@@ -56,6 +56,7 @@ signoff: $(FINAL).gds
 	status=0; \
 	$(SIGNOFF) run signoff/mca.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) check-views || status=1; \
 	exit $$status
 
 own-checks: $(FINAL).gds
@@ -72,10 +73,17 @@ own-checks: $(FINAL).gds
 	run fourstate $(PYTHON) tests/fourstate/fourstate.py $(FINAL).v --work $(OWN)/fourstate; \
 	exit $$status
 
+# The hand-off views, checked against the final database.
+check-views: views
+	$(PYTHON) scripts/check_views.py --db $(MCA_BUILD)/9_final.odb --views $(MCA_BUILD)/views
+
 # The feed points for the IR drop analysis follow the grid; regenerate them
 # after a change to the floorplan or the grid.
 power-sources: $(MCA_BUILD)/4_pdn.odb
 	$(PYTHON) scripts/ir_sources.py $< signoff/mca.power.toml
+
+picture: $(MCA_BUILD)/9_final.odb
+	$(PYTHON) scripts/layout_picture.py $< runs/layout.png
 
 clean:
 	rm -rf $(BUILD)/mca $(BUILD)/signoff $(BUILD)/overlay

@@ -34,6 +34,37 @@ switch $view {
     # through the obstruction.
     write_abstract_lef -bloat_occupied_layers $out
     set die [[ord::get_db_block] getDieArea]
+
+    # KEEP-OUT
+    # The bloated obstructions cover the whole die, the keep-out corner too,
+    # where the SoC places its sensor and monitor. Each is split around the
+    # corner's hard blockage.
+    set keepout ""
+    foreach blockage [[ord::get_db_block] getBlockages] {
+      if { ![$blockage isSoft] } {
+        set keepout [$blockage getBBox]
+      }
+    }
+    if { $keepout == "" } {
+      error "no keep-out blockage in the database"
+    }
+    set width [ord::dbu_to_microns [$die dx]]
+    set height [ord::dbu_to_microns [$die dy]]
+    set west [ord::dbu_to_microns [$keepout xMin]]
+    set north [ord::dbu_to_microns [$keepout yMax]]
+    set file [open $out]
+    set text [read $file]
+    close $file
+    set full [format "RECT  0 0 %g %g ;" $width $height]
+    set count [regsub -all -- [string map {. \\.} $full] $text \
+      [format "RECT  0 0 %g %g ;\n     RECT  %g %g %g %g ;" $west $height $west $north $width $height] text]
+    if { $count == 0 } {
+      error "no whole-die obstruction in the abstract to split"
+    }
+    set file [open $out w]
+    puts -nonewline $file $text
+    close $file
+    puts [format "VIEW lef %d obstructions split around the keep-out (%.2f, 0) to (%.2f, %.2f) um" $count $west $width $north]
     puts [format "VIEW lef die %.2f x %.2f um" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
   }
 
@@ -96,7 +127,12 @@ switch $view {
     read_spef ${stem}_$corner.spef
 
     # DRIVE AND LOAD
-    # The SDC's set_driving_cell and set_load are skipped: the model would add the clock drive to every arc.
+    # The SDC's set_driving_cell and set_load are dropped for every port, the
+    # clock ports included. A driver on a clock port would add its delay to
+    # every clock-to-output and clock-tree arc and take it from every setup
+    # arc, about 0.2 ns at the slow corner; on a data port it would count the
+    # SoC's own driver twice. The SoC times its drivers and loads against the
+    # model's pin capacitances and output tables.
     proc set_driving_cell { args } {}
     proc set_load { args } {}
 

@@ -1,0 +1,635 @@
+Rebab-MCA integration notes
+===========================
+
+``mca`` is the motion-compensated slice accumulator of the camera SoC, hardened as one flat IHP SG13G2 block at 115 MHz.
+It holds 57,332 placed standard cells at pass 3 around eight RM_IHPSG13_1P_512x64 ring macros and two RM_IHPSG13_2P_256x32 tile macros, and it is timed for the AEC-Q100 Grade 1 overlay.
+These notes are for the SoC team that places the block.
+Ports, registers and protocols are in the Rebab-MCA interface, and the arithmetic and schedule in the Rebab-MCA specification.
+
+The block is not signed off yet.
+The last full run, pass 3 with the flow at 833db4d, ended SIGNOFF OPEN on slack and electrical (First full pass, section Pass 3).
+Figures taken from that run or from its database are marked "pass 3" below.
+They are refreshed from the closing run, and so are the hand-off views.
+
+Outline
+-------
+
+The block is a rectangle with its origin at the lower-left corner.
+The outline was frozen with the RTL (Rebab-MCA specification, section RTL freeze) and is set in ``flow/floorplan.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Value
+     - Source
+   * - Die
+     - 2,512.80 x 1,678.32 um (3:2)
+     - specification, RTL freeze
+   * - Core
+     - 2,472.48 x 1,632.96 um, from (20.16, 22.68) to (2,492.64, 1,655.64) um
+     - specification, RTL freeze
+   * - Margins
+     - 20.16 um at the west and east edges, 22.68 um at the south and north edges
+     - specification, RTL freeze
+   * - Keep-out
+     - 250 x 250 um, x from 2,262.80 to 2,512.80 um, y from 0 to 250 um
+     - ``flow/floorplan.tcl``
+
+The ring macros stand in two columns along the west and east core edges, the tile macros sit above the west column, and logic fills the centre.
+
+Keep-out
+~~~~~~~~
+
+The south-east corner is left to the thermal sensor and process monitor of the SoC.
+Inside it the block has no placement rows, a placement blockage, and routing obstructions on Metal1 to TopMetal1 (``flow/floorplan.tcl``).
+Rows stop 2.88 um west of it and 3.78 um north of it.
+The three TopMetal1 straps of each supply net that pass over its columns begin at y = 251.64 um (pass-3 abstract).
+In the pass-3 GDS the corner holds no shape other than the placement boundary of the block.
+
+The abstract ``mca.lef`` obstructs Metal1 to TopMetal1 over the whole die except this corner, so the SoC can place and route its sensor and monitor there.
+
+Pins
+~~~~
+
+All signal pins lie on the north and west edges.
+North pins are Metal2 rectangles 0.20 um wide and 0.72 um deep from the die edge, on a 0.48 um grid.
+West pins are Metal3 rectangles 0.72 um deep and 0.20 um high, on a 0.42 um grid.
+Each group is spread evenly in bus order (``flow/floorplan.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 10 22 22
+
+   * - Group
+     - Pins
+     - Edge
+     - Layer
+     - Span along the edge (um)
+     - Source
+   * - sensor (``sensor_clk``, ``sensor_rst_n``, ``sensor_*``)
+     - 33
+     - west
+     - Metal3
+     - y 717.36 to 797.16
+     - pass 3
+   * - DMA (``dma_*``)
+     - 152
+     - north
+     - Metal2
+     - x 372.96 to 823.68
+     - pass 3
+   * - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 20
+     - north
+     - Metal2
+     - x 865.92 to 1,667.04
+     - pass 3
+   * - control (``ctrl_clk``, ``ctrl_rst_n``, ``axi_*``, ``irq``)
+     - 109
+     - north
+     - Metal2
+     - x 1,711.68 to 2,479.20
+     - pass 3
+
+The pin order file ``mca.pins.csv`` has one row per signal pin with the columns ``name``, ``direction``, ``edge``, ``layer``, ``x_um`` and ``y_um`` (the centre of the pin), sorted by edge and then by position.
+The pass-3 file has 314 rows.
+VDD and VSS are not in it, as they are the straps described under Power.
+The abstract carries no antenna values for its pins, and the SoC antenna check sees no gate area behind them.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - Layer
+     - Use in the block
+     - Left to the SoC
+   * - Metal1
+     - cell pins and supply rails
+     - nothing over the block
+   * - Metal2 to Metal5
+     - signal and clock routing, the signal pins (Metal2 and Metal3), the SRAM supply pins (Metal4), Metal5 supply straps of 2.0 um at a 75.6 um pitch and over the macros at a 30.24 um pitch
+     - nothing over the block
+   * - TopMetal1
+     - the VDD and VSS straps of the block and nothing else
+     - nothing over the block
+   * - TopMetal2
+     - not used, and not present in the pass-3 GDS
+     - the supply grid and any routing of the SoC over the block
+
+Strap widths and pitches are those of ``flow/pdn.tcl``.
+Signal and clock routing is limited to Metal2 to Metal5 in the flow (``set_routing_layers`` in ``flow/floorplan.tcl``) and held there by sign-off (``[routing]`` in ``signoff/mca.toml``).
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, with no power switches.
+Its supply pins are its TopMetal1 straps, 4.0 um wide and running north to south, at a pitch of 75.6 um per net with the two nets alternating (``flow/pdn.tcl``).
+The Metal1 rails reach them through via stacks, and the SRAM supplies reach them through Metal5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 40 36
+
+   * - Net
+     - Straps
+     - Centre lines
+     - Source
+   * - VDD
+     - 32
+     - x = 76.86 um to 2,420.46 um at a 75.6 um pitch
+     - pass-3 abstract
+   * - VSS
+     - 33
+     - x = 39.06 um to 2,458.26 um at a 75.6 um pitch
+     - pass-3 abstract
+
+The straps run from the south core edge (y about 22 um) to the north core edge (y about 1,656 um), except over the keep-out (pass-3 abstract).
+
+SoC grid and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We assume a TopMetal2 grid of the SoC at a 200 um pitch in both directions, with its first lines 100 um in from the lower-left corner of the block (``scripts/ir_sources.py``).
+Only its horizontal lines (y = 100, 300, ..., 1,500 um) cross the vertical straps, and each crossing is a feed point of the net of that strap.
+The vertical lines run parallel to the straps and feed nothing.
+
+.. list-table:: Feed points (``signoff/mca.power.toml``)
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Net
+     - Feed points
+     - Note
+   * - VDD
+     - 253
+     - 32 straps on 8 lines, less the 3 straps over the keep-out that the line at y = 100 um misses
+   * - VSS
+     - 261
+     - 33 straps on 8 lines, less 3 likewise
+
+``scripts/ir_sources.py`` writes these points into ``signoff/mca.power.toml`` from the database with the power grid (``make power-sources``).
+Its constants ``PITCH_UM`` and ``OFFSET_UM`` hold the assumed grid.
+The project checks of ``make signoff`` compare a fresh copy with the committed file, and the two matched at pass 3.
+The figure below holds only for these feed points.
+If the SoC grid has another pitch or offset, the constants are set to it, the file is generated again and the IR drop is analysed again.
+
+IR drop
+~~~~~~~
+
+Sign-off analyses the static drop at the typical corner (1.20 V, 25 °C), with the workload power of 65.3 mW (pass 3) and ideal supplies at the feed points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Rail
+     - Drop in the block
+     - Left for the SoC grid
+     - Source
+   * - VDD
+     - 0.86% (10.4 mV)
+     - 2.14% (about 25.6 mV)
+     - pass 3 (flow at 833db4d), First full pass
+   * - VSS
+     - 0.08% (1.0 mV)
+     - 2.92% (about 35.0 mV)
+     - pass 3 (flow at 833db4d), First full pass
+
+The budget is 3% of the supply per rail (``ir_drop_pct`` in ``signoff/mca.limits.toml``).
+The static drop of the SoC grid from its supply to the feed points has to stay within the share left above.
+Current density and dynamic drop were not analysed.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 20 50
+
+   * - Clock
+     - Period
+     - Source
+     - Relation
+   * - ``core_clk``
+     - 8.695 ns (115 MHz)
+     - SoC
+     - reference for ``ctrl_clk``
+   * - ``ctrl_clk``
+     - 17.39 ns (57.5 MHz)
+     - SoC, ``core_clk`` divided by two
+     - synchronous to ``core_clk`` inside the skew window below
+   * - ``sensor_clk``
+     - 17.39 ns (57.5 MHz)
+     - the sensor stream
+     - asynchronous to both
+
+The periods are those of the Rebab-MCA interface (section Ports) and of ``constraints/mca_func.sdc``.
+
+Control clock
+~~~~~~~~~~~~~
+
+The rising edges of ``ctrl_clk`` follow alternate rising edges of ``core_clk`` (Rebab-MCA interface, section Clocks).
+Paths between the two clocks are synchronous and have no synchronizer.
+A core event that the control domain must see is held for two core cycles, and one ``ctrl_clk`` edge samples it whichever core edge the divider starts from.
+
+The block was timed with ``ctrl_clk`` anywhere from 0.3 ns before to 0.6 ns after its ``core_clk`` edge, in both modes (``constraints/mca_clocks.tcl``).
+The SoC has to keep the two edges inside that window, measured at the two clock pins of the block with the divider delay included.
+The divider of the SoC delays ``ctrl_clk`` by 0.25 ns at the fast corner and 0.5 ns at the slow corner in this kit (Rebab-MCA interface, section Clocks).
+The timing models do not contain the internal paths between the two clocks, and the window is therefore checked at the SoC level at each corner.
+
+Signals cross between ``sensor_clk`` and the other two clocks only through the Gray-coded sensor FIFO and the reset synchronizers, bounded at 8.0 ns with hold not timed (``constraints/mca_async.tcl``).
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The hand-off SDC propagates all three clocks, and the timing models carry the insertion delay of each clock as clock-tree arcs.
+The SoC times the block with propagated clocks and balances its clock tree against these figures.
+Min and max span the clock arrivals inside the block, and both include the grade derates (see Timing).
+
+.. list-table:: Insertion delay, rising edge, ns (pass-3 timing models ``mca_slow.lib`` and ``mca_fast.lib``, flow at 833db4d)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Slow, min
+     - Slow, max
+     - Fast, min
+     - Fast, max
+   * - ``core_clk``
+     - 1.206
+     - 3.123
+     - 0.550
+     - 1.420
+   * - ``ctrl_clk``
+     - 2.468
+     - 2.862
+     - 1.124
+     - 1.307
+   * - ``sensor_clk``
+     - 1.447
+     - 1.726
+     - 0.651
+     - 0.782
+
+The port budgets below count from the mean clock arrival at the registers on port paths.
+
+.. list-table:: Mean arrival at the port registers, ns (sign-off, pass 3, flow at 833db4d)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - Slow (1.08 V, 125 °C)
+     - Typical (1.20 V, 25 °C)
+     - Fast (1.32 V, -40 °C)
+   * - ``core_clk`` (233 registers)
+     - 2.728
+     - 1.752
+     - 1.212
+   * - ``ctrl_clk`` (74 registers)
+     - 2.905
+     - 1.859
+     - 1.298
+   * - ``sensor_clk`` (32 registers)
+     - 1.815
+     - 1.162
+     - 0.791
+
+Resets
+------
+
+Each reset port is asynchronous and enters only the domain it is named after, through a two-flop synchronizer in assertion and release.
+The rules are in the Rebab-MCA interface, section Resets, and are summarised here.
+
+* A reset is held low for at least 16 core cycles (139 ns), with all three clocks running.
+* A reset acts two cycles of its domain clock after the port falls and ends two cycles after it rises.
+* The ports are bounded at 8.0 ns to their synchronizers, or to the registers in ``scan_mode``, with hold and removal at the port not timed (``constraints/mca_async.tcl``).
+* No port takes a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Alone, it
+     - After release
+   * - ``core_rst_n``
+     - clears the core logic and both sides of the sensor FIFO, and keeps the control registers
+     - the block waits for the next slice marker and drops fetch beats until one with ``dma_rd_first``
+   * - ``ctrl_rst_n``
+     - clears the registers, STATUS and the AXI slave, and drops ``irq``, while a running slice finishes with the settings copied at its start
+     - the AXI slave takes its first transfer once the synchronized reset ends, with the registers at their reset values
+   * - ``sensor_rst_n``
+     - clears the sensor inputs and both sides of the sensor FIFO, truncates the slice in progress and sets SENSOR_RESET
+     - the core takes no ring data until the next slice marker
+
+Sensor pairs are dropped for up to 8 sensor clocks after ``sensor_rst_n`` or ``core_rst_n`` rises, and a slice marker in that window is lost with its slice.
+
+Timing
+------
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the share of the clock period that the block leaves to the SoC side of a port path.
+It counts from the mean clock arrival at the port registers of the block (table above).
+For an input it covers the clock-to-output delay of the SoC launch register and the wire to the pin, and for an output the wire from the pin and the setup of the SoC capture register.
+The minimum is 0.0 ns at all ports.
+The block expects its inputs to change no earlier than that clock arrival, and it expects no hold time on its outputs after it.
+
+.. list-table:: Functional mode (``constraints/mca_func.sdc``, ``constraints/mca_ports.tcl``)
+   :header-rows: 1
+   :widths: 40 16 14 14 16
+
+   * - Ports
+     - Clock
+     - Period (ns)
+     - Budget (ns)
+     - Direction
+   * - ``sensor_valid``, ``sensor_pixel0``, ``sensor_pixel1``, ``sensor_line_start``, ``sensor_slice_start``, ``sensor_bin``
+     - ``sensor_clk``
+     - 17.39
+     - 6.7
+     - in
+   * - ``dma_*``
+     - ``core_clk``
+     - 8.695
+     - 3.8
+     - in and out
+   * - ``axi_*``, ``irq``
+     - ``ctrl_clk``
+     - 17.39
+     - 8.3
+     - in and out
+   * - ``scan_en``, ``scan_in[5:0]``, ``scan_out[5:0]``
+     - ``core_clk``
+     - 8.695
+     - 3.8
+     - in and out
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``ctrl_clk``
+     - 17.39
+     - 3.8
+     - in and out
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``sensor_clk``
+     - 17.39
+     - 3.8
+     - in and out
+   * - ``core_rst_n``, ``ctrl_rst_n``, ``sensor_rst_n``
+     - none
+     -
+     - 8.0 (maximum delay inside the block)
+     - in
+
+In shift mode all ports have a budget of 16.0 ns at the 40 ns shift period (``constraints/mca_shift.sdc``).
+The inputs were timed with an ``sg13g2_buf_2`` driver and all ports with a 15 fF load (``constraints/mca_ports.tcl``).
+
+Corners and OCV
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 18 24
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+     - Wires
+     - Used for
+   * - slow
+     - 1.08 V, 125 °C
+     - 1.08 V, 125 °C
+     - extraction C x 1.12
+     - setup, ``mca_slow.*``
+   * - typical
+     - 1.20 V, 25 °C
+     - 1.20 V, 25 °C
+     - extraction C x 1.00
+     - power, IR drop, clock slew at register pins
+   * - fast
+     - 1.32 V, -40 °C
+     - 1.32 V, -55 °C
+     - extraction C x 0.88
+     - hold, ``mca_fast.*``
+
+The corners are those of ``flow/common.tcl`` (slow and fast) and of sign-off (all three).
+The extraction rules of the kit are nominal only, and the slow and fast wires are their capacitance scaled by 1.12 and 0.88 (pass-3 SPEF headers, ``*C_UNIT``).
+Sign-off timed the ``func`` and ``shift`` modes at all three corners.
+
+On-chip variation is covered by the derates of the AEC-Q100 Grade 1 overlay and by clock uncertainty.
+``scripts/grade_overlay.py`` builds the overlay from the installed kit with these rules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Derate
+     - Factor
+     - Rule
+   * - early, cells and nets
+     - 0.95
+     - OCV of 5%
+   * - late, nets
+     - 1.05
+     - OCV of 5%
+   * - late, cells
+     - 1.092
+     - OCV of 5% and ageing of 4% (1.05 x 1.04)
+
+The same overlay sets a transition limit of 0.9 ns on data and 0.45 ns on clock paths, keeps any lower limit of the kit (0.595 ns on the SRAM inputs at the slow corner, from the SRAM Liberty), and sets a fanout limit of 8, the lowest of the standard-cell library (pass-3 ``mca.sdc``).
+Setup uncertainty is 0.261 ns on ``core_clk`` and 0.522 ns on ``ctrl_clk`` and ``sensor_clk``, and hold uncertainty is 0.05 ns (``constraints/mca_func.sdc``).
+Between ``core_clk`` and ``ctrl_clk`` the worst end of the skew window is added to these.
+
+No second derate
+~~~~~~~~~~~~~~~~
+
+The Liberty models have the derates folded in.
+Each cell and net arc of the block, clock tree included, was scaled by its early or late factor before the model was written, and the timing checks keep their library values (``flow/views.tcl``).
+The SoC must not derate the block again.
+Where the SoC sources ``grade_timing.tcl`` for the rest of the chip, the derates of the ``mca`` instance are set back to 1.0.
+
+``mca.sdc`` carries the overlay derates because it constrains the netlist of the block.
+It belongs with ``mca.v`` and the SPEF files, for a flat run that links ``mca.v`` under the SoC netlist and reads each SPEF at the instance path.
+Its port delays refer to registers inside the block (``-reference_pin``).
+It is read with ``mca`` as the current design, and it is not merged into the SoC constraints that time the Liberty models.
+
+The models describe the functional mode only, with ``scan_mode`` and ``scan_en`` held at 0.
+Those two ports have no arcs in them.
+
+Test
+----
+
+All flops of the block are scan flops (``flow/scan_insert.tcl``), stitched into eight chains after global placement, one clock domain per chain (``flow/scan_stitch.tcl``).
+No chain inverts its data.
+The first stage of a synchronizer sits next to its second stage on the chain.
+
+.. list-table:: Scan chains (pass 3, flow at 833db4d, as ``tests/scan/scan_shift.py`` traces the netlist)
+   :header-rows: 1
+   :widths: 12 24 16 24 24
+
+   * - Chain
+     - Clock
+     - Flops
+     - Scan in
+     - Scan out
+   * - 0
+     - ``core_clk``
+     - 1,075
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+   * - 1
+     - ``core_clk``
+     - 1,075
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+   * - 2
+     - ``core_clk``
+     - 1,075
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+   * - 3
+     - ``core_clk``
+     - 1,075
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+   * - 4
+     - ``core_clk``
+     - 1,075
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+   * - 5
+     - ``core_clk``
+     - 1,074
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+   * - 6
+     - ``ctrl_clk``
+     - 321
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+   * - 7
+     - ``sensor_clk``
+     - 534
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+
+The chains hold 7,304 flops in all.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 12 12 28 36
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+     - Constraints
+   * - ``func``
+     - 0
+     - 0
+     - 115 MHz, 57.5 MHz, 57.5 MHz
+     - ``constraints/mca_func.sdc``
+   * - ``shift``
+     - 1
+     - 1
+     - 25 MHz on all three clock ports
+     - ``constraints/mca_shift.sdc``
+
+In the SoC, ``scan_mode`` and ``scan_en`` are tied or driven low in functional operation, as the models and ``mca.sdc`` assume.
+With ``scan_mode`` high the clock gates are open, the reset synchronizers are bypassed and the reset ports drive the flops directly.
+The three reset ports are therefore held high while the chains shift.
+The shift mode met setup and hold at all three corners at pass 3, with a worst hold slack of +0.019 ns at the fast corner.
+The scan shift check of the project passed all eight chains of the pass-3 netlist in simulation, with the resets held high and 100 ps from clock to output on each flop.
+No capture mode is constrained, and no test patterns or fault coverage were produced.
+
+What was run and what was not
+-----------------------------
+
+.. list-table:: Pass 3 (flow at 833db4d)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - State
+   * - Sign-off
+     - SIGNOFF OPEN, 27 checks passed, slack and electrical open
+   * - Setup, slow corner, ``func``
+     - -0.050 ns on 2 of 15,347 endpoints (a SAD adder path inside the block)
+   * - Hold, all corners and modes
+     - met, worst +0.019 ns at the fast corner
+   * - Electrical, slow corner
+     - 26 pins over their slew limit (worst 1.074 ns against 0.9 ns) and 5 over capacitance (worst a tile SRAM ``B_DOUT`` at 90.45 fF against 64 fF)
+   * - DRC
+     - the main rule set of the kit (590 KLayout rules) clean, the extra rule set not run
+   * - LVS
+     - clean, with the SRAMs as black boxes
+   * - Antenna
+     - clean inside the block
+   * - Metal density
+     - not checked
+   * - Project checks
+     - clock slew, utilization, power sources, scan shift and four-state reset pass, the clock trunk check fails
+
+The open items and their figures are listed in ``signoff/pending``.
+
+The extra DRC rule set of the kit is left out (``decks.extra_rules = false`` in ``signoff/mca.toml``), as a release run of a design over 10,000 cells does.
+On an earlier database of this die two of its six parts had not finished after 1 h 54 min (First full pass, section Pass 1).
+
+The block has filler cells but no metal fill, and the density rules of the kit were not run.
+Metal density over the block is left to the fill and density check of the SoC.
+
+The SRAMs are macros of the kit and enter the checks through the views of the kit.
+DRC and LVS check their pins and the metal around them, not their inside.
+Their timing comes from the Liberty files of the kit, whose fast view is at -55 °C against -40 °C for the standard cells.
+Power and IR drop were analysed at the typical corner only, where the SRAMs count by the energies of their Liberty views and draw their current at their abstract supply pins.
+The SRAM share of the power figure (5.17 mW of 65.3 mW at pass 3) and the drop inside the macros are estimates.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database (``build/mca/9_final``) into ``build/mca/views/``.
+The Liberty views and ``mca.sdc`` need the grade overlay, which the flow builds from ``scripts/grade_overlay.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``mca.gds``
+     - layout with the standard cells and SRAMs merged
+   * - ``mca.lef``
+     - abstract with the die outline, the signal pins, VDD and VSS on TopMetal1, and Metal1 to TopMetal1 obstructed outside the keep-out
+   * - ``mca_slow.lib``, ``mca_fast.lib``
+     - timing models at the slow and fast corners, each written with only its corner loaded, derates folded in
+   * - ``mca.v``
+     - final netlist without filler cells
+   * - ``mca.pg.v``
+     - the same netlist with supply connections
+   * - ``mca_slow.spef``, ``mca_fast.spef``
+     - extraction of the flow, capacitance scaled by 1.12 and 0.88
+   * - ``mca.sdc``
+     - functional constraints of the block, self-contained, clocks propagated
+   * - ``mca.pins.csv``
+     - pin order file (see Pins)
+
+The views now available are from pass 3 (flow at 833db4d).
+The figures above that name pass 3 are refreshed when the views are written again from the closing run.
+
+Grade overlay
+~~~~~~~~~~~~~
+
+The overlay is built from the installed kit:
+
+.. code-block:: sh
+
+   python3 scripts/grade_overlay.py --out build/overlay \
+       [--pdk-root DIR] [--flow-home DIR] [--macro NAME ...]
+
+``--pdk-root`` and ``--flow-home`` default to ``$PDK_ROOT`` and ``$FLOW_HOME``, and ``--macro`` defaults to the two SRAMs of the block.
+The script writes ``grade_timing.tcl`` (derates, transition and fanout limits), ``grade_routing.tcl`` (the clock trunk rule on Metal4 and Metal5) and ``grade_overlay.json`` (a summary with the kit files read).
+It exits with 1 where it would loosen a kit value and with 2 where it cannot read the kit.
