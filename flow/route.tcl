@@ -15,12 +15,12 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 global_route -congestion_iterations 30 -congestion_report_file $stem.congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_timing_summary grt_before_repair
 
 # ANTENNAS
 # Diodes go in first, so that the design repair below sees their load.
 # Added after it, in an earlier pass, they pushed nets past the slew limit.
+# Parasitics are first estimated after them: estimated before them as well,
+# design repair stopped on an inconsistent parasitics state (EST-0104).
 set diodes [count_diodes]
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose
