@@ -83,7 +83,6 @@ foreach net [$block getNets] {
 puts "ECO $rerouted nets rerouted"
 global_route -end_incremental -congestion_report_file $stem.congestion.rpt
 
-tighten_trunk_guides 2.4
 set route_args [list -output_drc $stem.drc.rpt -verbose 1]
 detailed_route {*}$route_args
 # Diode insertion legalizes the cells around each diode, and the nets of
