@@ -36,12 +36,14 @@ if { $clean } {
 }
 
 # REPAIR
-# Design repair reads the extraction for the nets that exist, and the
-# global routes for those that it creates: on the SPEF alone a new net has
-# no parasitics, and a 700 um net got the smallest buffer.
+# Design repair reads the extraction for the nets that exist, and an
+# estimate for those that it creates: on the SPEF alone a new net has no
+# parasitics, and a 700 um net got the smallest buffer. The estimate is the
+# placement's, since a routed round's diodes are missing from the global
+# routes, and the estimate from those stopped with RSZ-0074.
 record_state
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 read_spef -corner slow ${routed}_slow.spef
 read_spef -corner fast ${routed}_fast.spef
 repair_design_all
