@@ -52,9 +52,12 @@ FINAL := $(MCA_BUILD)/9_final
 OWN := $(BUILD)/own
 SPEF := $(BUILD)/signoff/mca/parasitics
 
+# The flow's stages leave scan_en free (MCA_SCAN_EN_FREE), which the
+# sign-off and the checks must not inherit: the functional constraints hold
+# it at 0 only when the variable is unset.
 signoff: $(FINAL).gds
 	status=0; \
-	$(SIGNOFF) run signoff/mca.toml || status=1; \
+	env -u MCA_SCAN_EN_FREE $(SIGNOFF) run signoff/mca.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-views || status=1; \
 	exit $$status
@@ -62,7 +65,7 @@ signoff: $(FINAL).gds
 own-checks: $(FINAL).gds
 	@mkdir -p $(OWN)
 	@status=0; \
-	run() { name=$$1; shift; "$$@" > $(OWN)/$$name.log 2>&1; rc=$$?; \
+	run() { name=$$1; shift; env -u MCA_SCAN_EN_FREE "$$@" > $(OWN)/$$name.log 2>&1; rc=$$?; \
 	  if [ $$rc -eq 0 ]; then echo "PASS  $$name"; else echo "FAIL  $$name (exit $$rc, $(OWN)/$$name.log)"; status=1; fi; }; \
 	run clock_slew tclsh scripts/check_clock_slew.tcl $(FINAL).odb slow=$(SPEF)/slow_1p08V_125C.spef \
 	  typ=$(SPEF)/typ_1p20V_25C.spef fast=$(SPEF)/fast_1p32V_m40C.spef; \
@@ -75,7 +78,7 @@ own-checks: $(FINAL).gds
 
 # The hand-off views, checked against the final database.
 check-views: views
-	$(PYTHON) scripts/check_views.py --db $(MCA_BUILD)/9_final.odb --views $(MCA_BUILD)/views
+	env -u MCA_SCAN_EN_FREE $(PYTHON) scripts/check_views.py --db $(MCA_BUILD)/9_final.odb --views $(MCA_BUILD)/views
 
 # The feed points for the IR drop analysis follow the grid; regenerate them
 # after a change to the floorplan or the grid.
