@@ -89,3 +89,12 @@ A record of each run's cause and fix is in the file named in the last column.
      - 0 (main rules); 0 opens, 0 router markers
      - 1,000,150
      - ``full_pass.rst``
+   * - closing run: select copies, pin-row cells, antennas first, ECO one round of the loop (flow at aa24860)
+     - sign-off
+     - +0.258
+     - 0
+     - +0.045 (fast)
+     - 0
+     - 0 (main rules); 0 opens, 0 router markers; 13 SRAM input slews
+     - 1,008,700
+     - ``closure.rst``
