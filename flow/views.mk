@@ -16,7 +16,7 @@ VIEWS_CONSTRAINTS = $(VIEWS_SDC) $(wildcard $(MCA_ROOT)/constraints/mca_*.tcl) $
 views: views-gds views-lef views-liberty views-netlist views-spef views-sdc views-pins
 views-gds: $(VIEWS)/mca.gds
 views-lef: $(VIEWS)/mca.lef
-views-liberty: $(VIEWS)/mca_slow.lib $(VIEWS)/mca_fast.lib
+views-liberty: $(VIEWS)/mca_slow.lib $(VIEWS)/mca_fast.lib $(VIEWS)/mca_slow_min.lib $(VIEWS)/mca_fast_min.lib
 views-netlist: $(VIEWS)/mca.v $(VIEWS)/mca.pg.v
 views-spef: $(VIEWS)/mca_slow.spef $(VIEWS)/mca_fast.spef
 views-sdc: $(VIEWS)/mca.sdc
@@ -64,3 +64,7 @@ $(VIEWS)/mca.sdc: $(FINAL).odb $(FINAL)_slow.spef $(FINAL)_fast.spef $(VIEWS_CON
 
 $(VIEWS)/mca_%.lib: $(FINAL).odb $(FINAL)_%.spef $(VIEWS_CONSTRAINTS) $(FLOW_DIR)/views.tcl
 	$(call openroad_view,liberty,$*)
+
+# The min library of a corner, for early paths (read_liberty -min).
+$(VIEWS)/mca_%_min.lib: $(FINAL).odb $(FINAL)_%.spef $(VIEWS_CONSTRAINTS) $(FLOW_DIR)/views.tcl
+	$(call openroad_view,liberty_min,$*)

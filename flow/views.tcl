@@ -2,6 +2,30 @@ set view $::env(MCA_VIEW)
 set stem [file rootname $::env(MCA_IN)]
 set out $::env(MCA_OUT)
 
+# LIBERTY TEXT
+# The first and last index of the group pin("NAME") { ... } in a Liberty
+# text that write_timing_model wrote.
+proc liberty_pin_block { text name } {
+  set start [string first "pin(\"$name\") \{" $text]
+  if { $start < 0 } {
+    error "no pin $name in the timing model"
+  }
+  set depth 0
+  set length [string length $text]
+  for { set index [string first "\{" $text $start] } { $index < $length } { incr index } {
+    switch -- [string index $text $index] {
+      "\{" { incr depth }
+      "\}" {
+        incr depth -1
+        if { $depth == 0 } {
+          return [list $start $index]
+        }
+      }
+    }
+  }
+  error "pin $name has no closing brace in the timing model"
+}
+
 # MODE
 # The views are of the functional mode, which holds scan_en at 0 whatever
 # the flow leaves it at.
@@ -11,7 +35,7 @@ set ::clock_tree_built 1
 # LIBRARIES
 # A Liberty view is timed with its own corner alone: with both corners
 # defined, write_timing_model gives the fast view the slow corner's delays.
-if { $view == "liberty" } {
+if { $view in {liberty liberty_min} } {
   set corner $::env(MCA_CORNER)
   array set stdcell_suffix {slow 1p08V_125C fast 1p32V_m40C}
   array set sram_suffix {slow 1p08V_125C fast 1p32V_m55C}
@@ -123,7 +147,8 @@ switch $view {
     write_sdc -no_timestamp $out
   }
 
-  liberty {
+  liberty -
+  liberty_min {
     read_spef ${stem}_$corner.spef
 
     # DRIVE AND LOAD
@@ -197,7 +222,58 @@ switch $view {
       error "the annotated delays do not reproduce the derated timing"
     }
 
-    write_timing_model -library_name mca_$corner -cell_name mca $out
+    if { $view == "liberty" } {
+      write_timing_model -library_name mca_$corner -cell_name mca $out
+    } else {
+      # MIN LIBRARY
+      # write_timing_model gives each output one clock-to-output table, from
+      # the late paths. The min library, which a timer reads for early paths
+      # (read_liberty -min, set_min_library), takes its outputs from a second
+      # model in which every arc's late delay is its derated early delay, and
+      # everything else from the first: the setup and hold arcs and the clock
+      # tree's latencies are correct there. Where an output has several
+      # paths, the table is the longest of them at early delays, which
+      # check_views compares with the database's early arrival.
+      write_timing_model -library_name mca_${corner}_min -cell_name mca $out.late
+      set vertices [sta::vertex_iterator]
+      while { [$vertices has_next] } {
+        set edges [[$vertices next] out_edge_iterator]
+        while { [$edges has_next] } {
+          set edge [$edges next]
+          if { [sta::timing_role_is_check [$edge role]] } {
+            continue
+          }
+          foreach arc [$edge timing_arcs] {
+            sta::set_arc_delay $edge $arc $scene max [$edge arc_delay $arc $scene min]
+          }
+        }
+        $edges finish
+      }
+      $vertices finish
+      write_timing_model -library_name mca_${corner}_min -cell_name mca $out.early
+      set file [open $out.late]
+      set text [read $file]
+      close $file
+      set file [open $out.early]
+      set early [read $file]
+      close $file
+      file delete $out.late $out.early
+      set replaced 0
+      foreach bterm [[ord::get_db_block] getBTerms] {
+        if { [$bterm getIoType] != "OUTPUT" } {
+          continue
+        }
+        set name [$bterm getName]
+        set late_range [liberty_pin_block $text $name]
+        set early_range [liberty_pin_block $early $name]
+        set text [string replace $text {*}$late_range [string range $early {*}$early_range]]
+        incr replaced
+      }
+      puts "VIEW liberty_min $corner $replaced outputs with early clock-to-output tables"
+      set file [open $out w]
+      puts -nonewline $file $text
+      close $file
+    }
 
     # SUPPLY PINS
     # write_timing_model lists VDD and VSS as signal inputs. They are

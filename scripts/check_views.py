@@ -455,9 +455,9 @@ ARC_TYPES = {
 TABLE_RF = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise", "cell_fall": "fall"}
 
 
-def view_arcs(library, path, corner, database_pins, clock_of_port):
-    if library["name"] != f"mca_{corner}":
-        fail(f"{corner}: library {library['name']}, not mca_{corner}")
+def view_arcs(library, path, corner, database_pins, clock_of_port, suffix=""):
+    if library["name"] != f"mca_{corner}{suffix}":
+        fail(f"{corner}{suffix}: library {library['name']}, not mca_{corner}{suffix}")
     if attribute(library, "time_unit") != "1ns" or attribute(library, "capacitive_load_unit", "").replace(" ", "") != "1,pF":
         raise CantRun(f"{path}: units are not ns and pF")
     templates = {group["name"]: {"variable": attribute(group, "variable_1"), "index": attribute(group, "index_1")}
@@ -496,11 +496,11 @@ def view_arcs(library, path, corner, database_pins, clock_of_port):
                 if related not in clock_of_port:
                     raise CantRun(f"{path}: pin {name} has an arc from {related}, which is no clock port")
                 key = (name, clock_of_port[related], side, rf)
-                # A timer reads the one clock-to-output table for early and
-                # late paths alike, at the pin's capacitance plus the load
+                # A timer reads a library's one clock-to-output table at the
+                # pin's capacitance plus the load: the late paths' from the
+                # library, the early paths' from the min library.
                 if kind == "output":
-                    arcs[("clock-to-output",) + key] = (lookup, capacitance)
-                    arcs[("clock-to-output early",) + key] = (lookup, capacitance)
+                    arcs[("clock-to-output early" if suffix == "_min" else "clock-to-output",) + key] = (lookup, capacitance)
                 else:
                     arcs[(kind,) + key] = (lookup(0.0), None)
 
@@ -574,7 +574,7 @@ def check_operating_point(corner, path, libraries):
         expected = operating_point(file.read(20000), libraries[names[0]])
     with open(path) as file:
         found = operating_point(file.read(20000), path)
-    print(f"liberty {corner}: {found[0]:g} V {found[1]:g} C, {names[0]} {expected[0]:g} V {expected[1]:g} C")
+    print(f"liberty {os.path.basename(path)}: {found[0]:g} V {found[1]:g} C, {names[0]} {expected[0]:g} V {expected[1]:g} C")
     if found != expected:
         fail(f"{corner}: view at {found[0]:g} V {found[1]:g} C, the corner's library at {expected[0]:g} V {expected[1]:g} C")
 
@@ -624,7 +624,8 @@ def main():
     args = parser.parse_args()
     spef_dir = args.spef_dir or os.path.dirname(os.path.abspath(args.db))
 
-    views = {name: os.path.join(args.views, name) for name in ("mca.lef", "mca.pins.csv", "mca_slow.lib", "mca_fast.lib")}
+    views = {name: os.path.join(args.views, name) for name in ("mca.lef", "mca.pins.csv", "mca_slow.lib", "mca_fast.lib",
+                                                                "mca_slow_min.lib", "mca_fast_min.lib")}
     inputs = [args.db, args.sdc, *views.values(), *(os.path.join(spef_dir, f"9_final_{corner}.spef") for corner in CORNERS)]
     for path in inputs:
         if not os.path.isfile(path):
@@ -643,12 +644,18 @@ def main():
     check_pins(views["mca.pins.csv"], dbu, width, height, database_pins)
 
     # TIMING MODELS
-    models = {corner: read_liberty(views[f"mca_{corner}.lib"]) for corner in CORNERS}
+    # Each corner has a library for late paths and a min library for early
+    # paths. Both hold the setup, hold and clock-tree arcs; the library's
+    # clock-to-output tables are compared with the late arrivals, the min
+    # library's with the early ones.
     clock_of_port, records, libraries = reference(design, args.db, spef_dir, args.sdc)
     for corner in CORNERS:
-        check_operating_point(corner, views[f"mca_{corner}.lib"], libraries)
-        arcs = view_arcs(models[corner], views[f"mca_{corner}.lib"], corner, database_pins, clock_of_port)
-        check_timing(corner, arcs, records.get(corner, {}))
+        for suffix, left_out in (("", "clock-to-output early"), ("_min", "clock-to-output")):
+            path = views[f"mca_{corner}{suffix}.lib"]
+            check_operating_point(corner, path, libraries)
+            arcs = view_arcs(read_liberty(path), path, corner, database_pins, clock_of_port, suffix)
+            wanted = {key: value for key, value in records.get(corner, {}).items() if key[0] != left_out}
+            check_timing(f"{corner}{suffix}", arcs, wanted)
 
     if failures:
         print(f"check_views: FAIL ({len(failures)} mismatches)")

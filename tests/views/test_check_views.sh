@@ -20,7 +20,7 @@ views=$(realpath -s "$views")
 spef_dir=$(realpath -s "${spef_dir:-$(dirname "$db")}")
 mkdir -p "$work"
 work=$(realpath -s "$work")
-for case in good both_corners moved_lef moved_pins; do
+for case in good both_corners late_min moved_lef moved_pins; do
   rm -rf "${work:?}/$case" "$work/$case.log" "$work/$case.status"
 done
 export MCA_ROOT=$root
@@ -62,6 +62,13 @@ if ! MCA_IN=$db SPEF_DIR=$spef_dir MCA_OUT=$work/both_corners/mca_fast.lib \
 fi
 both_corners=$(views_with both_corners "$work/both_corners/mca_fast.lib")
 
+# LATE TABLES IN THE MIN LIBRARY
+# The fast min library is the fast library renamed, so that its
+# clock-to-output tables hold the late paths.
+mkdir -p "$work/late_min"
+sed 's/^library (mca_fast) {/library (mca_fast_min) {/' "$views/mca_fast.lib" > "$work/late_min/mca_fast_min.lib"
+late_min=$(views_with late_min "$work/late_min/mca_fast_min.lib")
+
 # MOVED PIN
 # The first signal pin moves 2.88 um along its edge, in a copy of the
 # abstract and in a copy of the pin order.
@@ -87,6 +94,7 @@ check() {
 }
 check good "$views" &
 check both_corners "$both_corners" &
+check late_min "$late_min" &
 check moved_lef "$moved_lef" &
 check moved_pins "$moved_pins" &
 wait
@@ -110,6 +118,7 @@ expect() {
 }
 expect good 0 -F ""
 expect both_corners 1 -E "^FAIL fast (setup|clock-to-output) [^ ]+ (rise|fall) "
+expect late_min 1 -E "^FAIL fast_min clock-to-output early [^ ]+ (rise|fall) "
 expect moved_lef 1 -F "FAIL lef pin $lef_pin:"
 expect moved_pins 1 -F "FAIL pins: $csv_pin listed"
 exit $status
