@@ -94,6 +94,57 @@ proc mean_arrival { pins } {
 # FANOUT
 # A tree buffer with more than 8 loads is cloned, each copy taking a share
 # of the loads, in order of their x position.
+# REGISTER CLOCK PINS OFF THE TRUNKS
+# The global router gives a clock net the trunk layers only while none of
+# its loads is a register's clock pin, a clock gate's included; a trunk that
+# also drives such a pin is routed as a leaf, on any layer. So no trunk
+# drives one: each clock gate on a trunk takes its clock from a buffer of
+# its own beside it, and a trunk's registers move behind one buffer at
+# their middle, which makes their net a last stage. Macro clock pins are no
+# register clock pins to the router and stay where they are.
+proc near_driver { net inst } {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    return 0
+  }
+  lassign [[$driver getInst] getLocation] x0 y0
+  lassign [$inst getLocation] x1 y1
+  return [expr {abs($x0 - $x1) + abs($y0 - $y1) <= [ord::microns_to_dbu 20]}]
+}
+
+proc isolate_register_clocks { } {
+  set gates 0
+  set groups 0
+  foreach port {core_clk ctrl_clk sensor_clk} {
+    foreach net [dict get [walk_clock $port] trunks] {
+      set registers {}
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if { [regexp {^sg13g2_(buf|inv|dlygate|antennanp)} $master] || [[$inst getMaster] isBlock] } {
+          continue
+        } elseif { [string match *lgcp* $master] } {
+          # A gate that already drives alone from a driver beside it keeps it.
+          if { [llength [$net getITerms]] == 2 && [near_driver $net $inst] } {
+            continue
+          }
+          insert_clock_buffer $iterm [$inst getName]_clock_buffer_[incr gates]
+        } else {
+          lappend registers $iterm
+        }
+      }
+      if { [llength $registers] > 0 } {
+        insert_branch $net $registers [$net getName]_registers
+        incr groups
+      }
+    }
+  }
+  puts "CLOCK $gates clock gates and $groups register groups taken off trunks"
+}
+
 proc split_clock_fanout { } {
   set block [ord::get_db_block]
   set count 0

@@ -31,10 +31,12 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
 read_flow_sdc
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 400
+isolate_register_clocks
 balance_clock core_clk
 balance_clock sensor_clk
 balance_clock ctrl_clk core_clk
 split_clock_fanout
+isolate_register_clocks
 estimate_parasitics -placement
 detailed_placement
 

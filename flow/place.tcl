@@ -4,19 +4,22 @@ load_design $::env(MCA_IN)
 # PIN-ROW CELLS
 # Every SRAM output gets its first cell in the row beside its pin, in the
 # channel: the ring's capture flop, which the output drives alone, or a
-# buffer where the output drives logic, as the tile's read data does. The
-# cells are fixed here, ahead of the logic that they feed, and released
-# after global placement, so that sizing and legalization can move them
-# as little as they need. A cell
-# goes into the first row outward from the pin edge that has room for it
-# within one cell width of the pin.
+# buffer where the output drives logic, as the tile's read data does.
+# Every SRAM input that logic drives gets its last cell there too: a buffer
+# that drives that pin alone. The cells are fixed here, ahead of the logic
+# that they feed or that feeds them, and released after global placement,
+# so that sizing and legalization can move them as little as they need. A
+# cell goes into the first of the six rows outward from the pin edge that
+# has room for it within one cell width of the pin.
 set pin_row_fixed {}
 proc pin_row_cells { } {
   set block [ord::get_db_block]
   set site [ord::microns_to_dbu 0.48]
   set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set input_master [[ord::get_db] findMaster sg13g2_buf_2]
   set flops 0
   set buffers 0
+  set input_buffers 0
   foreach macro [$block getInsts] {
     if { ![[$macro getMaster] isBlock] } {
       continue
@@ -25,7 +28,37 @@ proc pin_row_cells { } {
     set cells {}
     foreach iterm [$macro getITerms] {
       set net [$iterm getNet]
-      if { ![$iterm isOutputSignal] || $net == "NULL" } {
+      if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      if { [$iterm isInputSignal] && [[$iterm getMTerm] getSigType] == "SIGNAL" } {
+        # An input that logic drives gets a buffer of its own, which drives
+        # the pin alone: the SRAM's input slew limit is tighter than the
+        # cells', and a net shared by several macros or reaching across the
+        # core would otherwise end at the pin on a long wire. Pins tied to a
+        # constant keep their tie cell.
+        set driver ""
+        foreach other [$net getITerms] {
+          if { [$other isOutputSignal] } {
+            set driver [[$other getInst] getMaster]
+          }
+        }
+        if { $driver == "" || [string match sg13g2_tie* [$driver getName]] } {
+          continue
+        }
+        incr input_buffers
+        set branch [odb::dbNet_create $block [$net getName]_pin_row_in$input_buffers]
+        set cell [odb::dbInst_create $block $input_master [$net getName]_pin_row_in${input_buffers}_buffer]
+        $iterm disconnect
+        $iterm connect $branch
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $branch
+        lappend cells [list $x $cell]
+        continue
+      }
+      if { ![$iterm isOutputSignal] } {
         continue
       }
       set loads {}
@@ -37,8 +70,6 @@ proc pin_row_cells { } {
       if { [llength $loads] == 0 } {
         continue
       }
-      set pin [$iterm getBBox]
-      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
       set load [lindex $loads 0]
       if { [llength $loads] == 1 && [[$load getMTerm] getName] == "D" && [[$load getInst] findITerm CLK] != "NULL" } {
         set cell [$load getInst]
@@ -71,7 +102,7 @@ proc pin_row_cells { } {
         lappend rows [list [expr {[$box yMin] - [$rbox yMax]}] $row]
       }
     }
-    set rows [lrange [lsort -integer -index 0 $rows] 0 3]
+    set rows [lrange [lsort -integer -index 0 $rows] 0 5]
     if { [llength $rows] == 0 } {
       error "no row beside the pins of [$macro getName]"
     }
@@ -103,7 +134,7 @@ proc pin_row_cells { } {
       }
     }
   }
-  puts "PINROW $flops capture flops and $buffers buffers placed beside SRAM outputs"
+  puts "PINROW $flops capture flops and $buffers buffers placed beside SRAM outputs, $input_buffers buffers beside SRAM inputs"
 }
 pin_row_cells
 
