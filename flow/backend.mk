@@ -40,9 +40,9 @@ $(MCA_BUILD)/7_route.odb: $(MCA_BUILD)/7_route.hash
 # ECO LOOP
 # Each round repairs what the last extraction shows and routes every net
 # again. A round with nothing to repair ends the loop, and the last routed
-# round becomes the ECO's database. A round takes about 35 minutes, so the
-# loop stops after two.
-ECO_ROUNDS = 2
+# round becomes the ECO's database. A round takes about 25 minutes, and one
+# that finds nothing to repair a few, so the loop stops after three.
+ECO_ROUNDS = 3
 
 $(MCA_BUILD)/8_eco.odb: $(MCA_BUILD)/8_eco.hash
 	rm -f $(MCA_BUILD)/8_eco_round*

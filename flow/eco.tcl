@@ -16,10 +16,32 @@ read_spef -corner slow ${routed}_slow.spef
 read_spef -corner fast ${routed}_fast.spef
 report_timing_summary eco_before
 
+# REGISTER CLOCK PINS
+# Sign-off limits the transition at register clock pins to 150 ps at the
+# typical corner, which the flow does not load. Transitions are longest at
+# the slow corner, so a register clock pin over 150 ps there gets a buffer
+# of its own beside it below, which takes it off its long leaf net. Macro
+# clock pins have their own limit.
+proc slow_clock_pins { limit } {
+  set iterms {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    if { [get_property $pin slew_max] > $limit } {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+set clock_pins [slow_clock_pins 0.150]
+puts "ECO [llength $clock_pins] register clock pins over 0.150 ns at the slow corner"
+
 # CONVERGENCE
 # A round that finds nothing to repair ends the loop and leaves the
 # database as it is.
-set clean 1
+set clean [expr {[llength $clock_pins] == 0}]
 foreach corner {slow fast} {
   if { [sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0 } {
     set clean 0
@@ -43,6 +65,13 @@ if { $clean } {
 # routes, and the estimate from those stopped with RSZ-0074.
 record_state
 global_route -start_incremental
+set count 0
+foreach iterm $clock_pins {
+  insert_clock_buffer $iterm [[$iterm getInst] getName]_clock_pin_buffer_[incr count]
+}
+if { $count > 0 } {
+  assign_trunk_rule
+}
 estimate_parasitics -placement
 read_spef -corner slow ${routed}_slow.spef
 read_spef -corner fast ${routed}_fast.spef
