@@ -2,14 +2,12 @@ Rebab-MCA integration notes
 ===========================
 
 ``mca`` is the motion-compensated slice accumulator of the camera SoC, hardened as one flat IHP SG13G2 block at 115 MHz.
-It holds 57,332 placed standard cells at pass 3 around eight RM_IHPSG13_1P_512x64 ring macros and two RM_IHPSG13_2P_256x32 tile macros, and it is timed for the AEC-Q100 Grade 1 overlay.
+It holds 57,992 placed standard cells (closing run) around eight RM_IHPSG13_1P_512x64 ring macros and two RM_IHPSG13_2P_256x32 tile macros, and it is timed for the AEC-Q100 Grade 1 overlay.
 These notes are for the SoC team that places the block.
 Ports, registers and protocols are in the Rebab-MCA interface, and the arithmetic and schedule in the Rebab-MCA specification.
 
-The block is not signed off yet.
-The last full run, pass 3 with the flow at 833db4d, ended SIGNOFF OPEN on slack and electrical (First full pass, section Pass 3).
-Figures taken from that run or from its database are marked "pass 3" below.
-They are refreshed from the closing run, and so are the hand-off views.
+The block is not signed off yet (see What was run and what was not).
+Figures marked "closing run" below come from the second closing run (Closure, section Second closing run), built from a fresh clone with the flow at 2c002c9, from its final database, its sign-off report and the views written from it.
 
 Outline
 -------
@@ -45,8 +43,8 @@ Keep-out
 The south-east corner is left to the thermal sensor and process monitor of the SoC.
 Inside it the block has no placement rows, a placement blockage, and routing obstructions on Metal1 to TopMetal1 (``flow/floorplan.tcl``).
 Rows stop 2.88 um west of it and 3.78 um north of it.
-The three TopMetal1 straps of each supply net that pass over its columns begin at y = 251.64 um (pass-3 abstract).
-In the pass-3 GDS the corner holds no shape other than the placement boundary of the block.
+The three TopMetal1 straps of each supply net that pass over its columns begin at y = 251.64 um (closing-run abstract).
+In the closing-run GDS the corner holds no shape other than the placement boundary of the block.
 
 The abstract ``mca.lef`` obstructs Metal1 to TopMetal1 over the whole die except this corner, so the SoC can place and route its sensor and monitor there.
 
@@ -73,28 +71,28 @@ Each group is spread evenly in bus order (``flow/floorplan.tcl``).
      - west
      - Metal3
      - y 717.36 to 797.16
-     - pass 3
+     - closing run
    * - DMA (``dma_*``)
      - 152
      - north
      - Metal2
      - x 372.96 to 823.68
-     - pass 3
+     - closing run
    * - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 20
      - north
      - Metal2
      - x 865.92 to 1,667.04
-     - pass 3
+     - closing run
    * - control (``ctrl_clk``, ``ctrl_rst_n``, ``axi_*``, ``irq``)
      - 109
      - north
      - Metal2
      - x 1,711.68 to 2,479.20
-     - pass 3
+     - closing run
 
 The pin order file ``mca.pins.csv`` has one row per signal pin with the columns ``name``, ``direction``, ``edge``, ``layer``, ``x_um`` and ``y_um`` (the centre of the pin), sorted by edge and then by position.
-The pass-3 file has 314 rows.
+The closing-run file has 314 rows.
 VDD and VSS are not in it, as they are the straps described under Power.
 The abstract carries no antenna values for its pins, and the SoC antenna check sees no gate area behind them.
 
@@ -118,7 +116,7 @@ Layers
      - the VDD and VSS straps of the block and nothing else
      - nothing over the block
    * - TopMetal2
-     - not used, and not present in the pass-3 GDS
+     - not used, and not present in the closing-run GDS
      - the supply grid and any routing of the SoC over the block
 
 Strap widths and pitches are those of ``flow/pdn.tcl``.
@@ -142,13 +140,13 @@ The Metal1 rails reach them through via stacks, and the SRAM supplies reach them
    * - VDD
      - 32
      - x = 76.86 um to 2,420.46 um at a 75.6 um pitch
-     - pass-3 abstract
+     - closing-run abstract
    * - VSS
      - 33
      - x = 39.06 um to 2,458.26 um at a 75.6 um pitch
-     - pass-3 abstract
+     - closing-run abstract
 
-The straps run from the south core edge (y about 22 um) to the north core edge (y about 1,656 um), except over the keep-out (pass-3 abstract).
+The straps run from the south core edge (y about 22 um) to the north core edge (y about 1,656 um), except over the keep-out (closing-run abstract).
 
 SoC grid and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -173,14 +171,14 @@ The vertical lines run parallel to the straps and feed nothing.
 
 ``scripts/ir_sources.py`` writes these points into ``signoff/mca.power.toml`` from the database with the power grid (``make power-sources``).
 Its constants ``PITCH_UM`` and ``OFFSET_UM`` hold the assumed grid.
-The project checks of ``make signoff`` compare a fresh copy with the committed file, and the two matched at pass 3.
+The project checks of ``make signoff`` compare a fresh copy with the committed file, and the two matched in the closing run.
 The figure below holds only for these feed points.
 If the SoC grid has another pitch or offset, the constants are set to it, the file is generated again and the IR drop is analysed again.
 
 IR drop
 ~~~~~~~
 
-Sign-off analyses the static drop at the typical corner (1.20 V, 25 °C), with the workload power of 65.3 mW (pass 3) and ideal supplies at the feed points.
+Sign-off analyses the static drop at the typical corner (1.20 V, 25 °C), with the workload power of 71.4 mW (closing run) and ideal supplies at the feed points.
 
 .. list-table::
    :header-rows: 1
@@ -191,13 +189,13 @@ Sign-off analyses the static drop at the typical corner (1.20 V, 25 °C), with t
      - Left for the SoC grid
      - Source
    * - VDD
-     - 0.86% (10.4 mV)
-     - 2.14% (about 25.6 mV)
-     - pass 3 (flow at 833db4d), First full pass
+     - 0.71% (8.5 mV)
+     - 2.29% (about 27.5 mV)
+     - closing run (flow at 2c002c9), sign-off ir
    * - VSS
-     - 0.08% (1.0 mV)
-     - 2.92% (about 35.0 mV)
-     - pass 3 (flow at 833db4d), First full pass
+     - 0.10% (1.2 mV)
+     - 2.90% (about 34.8 mV)
+     - closing run (flow at 2c002c9), sign-off ir
 
 The budget is 3% of the supply per rail (``ir_drop_pct`` in ``signoff/mca.limits.toml``).
 The static drop of the SoC grid from its supply to the feed points has to stay within the share left above.
@@ -250,7 +248,7 @@ The hand-off SDC propagates all three clocks, and the timing models carry the in
 The SoC times the block with propagated clocks and balances its clock tree against these figures.
 Min and max span the clock arrivals inside the block, and both include the grade derates (see Timing).
 
-.. list-table:: Insertion delay, rising edge, ns (pass-3 timing models ``mca_slow.lib`` and ``mca_fast.lib``, flow at 833db4d)
+.. list-table:: Insertion delay, rising edge, ns (closing-run timing models ``mca_slow.lib`` and ``mca_fast.lib``, flow at 2c002c9)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -260,24 +258,24 @@ Min and max span the clock arrivals inside the block, and both include the grade
      - Fast, min
      - Fast, max
    * - ``core_clk``
-     - 1.206
-     - 3.123
-     - 0.550
-     - 1.420
+     - 1.297
+     - 3.341
+     - 0.591
+     - 1.524
    * - ``ctrl_clk``
-     - 2.468
-     - 2.862
-     - 1.124
-     - 1.307
+     - 2.739
+     - 3.183
+     - 1.246
+     - 1.458
    * - ``sensor_clk``
-     - 1.447
-     - 1.726
-     - 0.651
-     - 0.782
+     - 1.493
+     - 1.794
+     - 0.669
+     - 0.805
 
 The port budgets below count from the mean clock arrival at the registers on port paths.
 
-.. list-table:: Mean arrival at the port registers, ns (sign-off, pass 3, flow at 833db4d)
+.. list-table:: Mean arrival at the port registers, ns (sign-off clocks, closing run, flow at 2c002c9)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -285,18 +283,18 @@ The port budgets below count from the mean clock arrival at the registers on por
      - Slow (1.08 V, 125 °C)
      - Typical (1.20 V, 25 °C)
      - Fast (1.32 V, -40 °C)
-   * - ``core_clk`` (233 registers)
-     - 2.728
-     - 1.752
-     - 1.212
+   * - ``core_clk`` (236 registers)
+     - 2.994
+     - 1.919
+     - 1.327
    * - ``ctrl_clk`` (74 registers)
-     - 2.905
-     - 1.859
-     - 1.298
-   * - ``sensor_clk`` (32 registers)
-     - 1.815
-     - 1.162
-     - 0.791
+     - 3.195
+     - 2.046
+     - 1.432
+   * - ``sensor_clk`` (33 registers)
+     - 1.876
+     - 1.198
+     - 0.815
 
 Resets
 ------
@@ -417,7 +415,7 @@ Corners and OCV
      - hold, ``mca_fast.*``
 
 The corners are those of ``flow/common.tcl`` (slow and fast) and of sign-off (all three).
-The extraction rules of the kit are nominal only, and the slow and fast wires are their capacitance scaled by 1.12 and 0.88 (pass-3 SPEF headers, ``*C_UNIT``).
+The extraction rules of the kit are nominal only, and the slow and fast wires are their capacitance scaled by 1.12 and 0.88 (closing-run SPEF headers, ``*C_UNIT``).
 Sign-off timed the ``func`` and ``shift`` modes at all three corners.
 
 On-chip variation is covered by the derates of the AEC-Q100 Grade 1 overlay and by clock uncertainty.
@@ -440,7 +438,7 @@ On-chip variation is covered by the derates of the AEC-Q100 Grade 1 overlay and 
      - 1.092
      - OCV of 5% and ageing of 4% (1.05 x 1.04)
 
-The same overlay sets a transition limit of 0.9 ns on data and 0.45 ns on clock paths, keeps any lower limit of the kit (0.595 ns on the SRAM inputs at the slow corner, from the SRAM Liberty), and sets a fanout limit of 8, the lowest of the standard-cell library (pass-3 ``mca.sdc``).
+The same overlay sets a transition limit of 0.9 ns on data and 0.45 ns on clock paths, keeps any lower limit of the kit (0.595 ns on the SRAM inputs at the slow corner, from the SRAM Liberty), and sets a fanout limit of 8, the lowest of the standard-cell library (closing-run ``mca.sdc``).
 Setup uncertainty is 0.261 ns on ``core_clk`` and 0.522 ns on ``ctrl_clk`` and ``sensor_clk``, and hold uncertainty is 0.05 ns (``constraints/mca_func.sdc``).
 Between ``core_clk`` and ``ctrl_clk`` the worst end of the skew window is added to these.
 
@@ -450,6 +448,7 @@ No second derate
 The Liberty models have the derates folded in.
 Each cell and net arc of the block, clock tree included, was scaled by its early or late factor before the model was written, and the timing checks keep their library values (``flow/views.tcl``).
 The SoC must not derate the block again.
+For hold at the outputs, the SoC reads each corner's min library beside its library (``read_liberty -min`` in OpenSTA, ``set_min_library`` in other timers): a library holds one clock-to-output table per output, and the late one would hide hold misses there by up to 0.56 ns at the slow corner and 0.24 ns at the fast corner.
 Where the SoC sources ``grade_timing.tcl`` for the rest of the chip, the derates of the ``mca`` instance are set back to 1.0.
 
 ``mca.sdc`` carries the overlay derates because it constrains the netlist of the block.
@@ -467,7 +466,7 @@ All flops of the block are scan flops (``flow/scan_insert.tcl``), stitched into 
 No chain inverts its data.
 The first stage of a synchronizer sits next to its second stage on the chain.
 
-.. list-table:: Scan chains (pass 3, flow at 833db4d, as ``tests/scan/scan_shift.py`` traces the netlist)
+.. list-table:: Scan chains (closing run, flow at 2c002c9, as ``tests/scan/scan_shift.py`` traces the netlist)
    :header-rows: 1
    :widths: 12 24 16 24 24
 
@@ -478,32 +477,32 @@ The first stage of a synchronizer sits next to its second stage on the chain.
      - Scan out
    * - 0
      - ``core_clk``
-     - 1,075
+     - 1,083
      - ``scan_in[0]``
      - ``scan_out[0]``
    * - 1
      - ``core_clk``
-     - 1,075
+     - 1,083
      - ``scan_in[1]``
      - ``scan_out[1]``
    * - 2
      - ``core_clk``
-     - 1,075
+     - 1,083
      - ``scan_in[2]``
      - ``scan_out[2]``
    * - 3
      - ``core_clk``
-     - 1,075
+     - 1,083
      - ``scan_in[3]``
      - ``scan_out[3]``
    * - 4
      - ``core_clk``
-     - 1,075
+     - 1,083
      - ``scan_in[4]``
      - ``scan_out[4]``
    * - 5
      - ``core_clk``
-     - 1,074
+     - 1,079
      - ``scan_in[5]``
      - ``scan_out[5]``
    * - 6
@@ -517,7 +516,7 @@ The first stage of a synchronizer sits next to its second stage on the chain.
      - ``scan_in[7]``
      - ``scan_out[7]``
 
-The chains hold 7,304 flops in all.
+The chains hold 7,349 flops in all.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -542,27 +541,29 @@ The chains hold 7,304 flops in all.
 In the SoC, ``scan_mode`` and ``scan_en`` are tied or driven low in functional operation, as the models and ``mca.sdc`` assume.
 With ``scan_mode`` high the clock gates are open, the reset synchronizers are bypassed and the reset ports drive the flops directly.
 The three reset ports are therefore held high while the chains shift.
-The shift mode met setup and hold at all three corners at pass 3, with a worst hold slack of +0.019 ns at the fast corner.
-The scan shift check of the project passed all eight chains of the pass-3 netlist in simulation, with the resets held high and 100 ps from clock to output on each flop.
+The shift mode met setup and hold at all three corners in the closing run, with a worst hold slack of +0.051 ns at the fast corner.
+The scan shift check of the project passed all eight chains of the closing-run netlist in simulation, with the resets held high and 100 ps from clock to output on each flop.
 No capture mode is constrained, and no test patterns or fault coverage were produced.
 
 What was run and what was not
 -----------------------------
 
-.. list-table:: Pass 3 (flow at 833db4d)
+.. list-table:: Closing run (flow at 2c002c9)
    :header-rows: 1
    :widths: 28 72
 
    * - Item
      - State
    * - Sign-off
-     - SIGNOFF OPEN, 27 checks passed, slack and electrical open
+     - SIGNOFF FAIL, 27 checks passed; clocks failed on one register clock pin, and electrical and record on this repository's bookkeeping (Closure, section Second closing run)
    * - Setup, slow corner, ``func``
-     - -0.050 ns on 2 of 15,347 endpoints (a SAD adder path inside the block)
+     - met, worst +0.103 ns (``tree_row`` to the minimum tree's ``group_sad_q``)
    * - Hold, all corners and modes
-     - met, worst +0.019 ns at the fast corner
-   * - Electrical, slow corner
-     - 26 pins over their slew limit (worst 1.074 ns against 0.9 ns) and 5 over capacitance (worst a tile SRAM ``B_DOUT`` at 90.45 fF against 64 fF)
+     - met, worst +0.051 ns at the fast corner
+   * - Electrical, every corner and mode
+     - no slew, capacitance or fanout limit exceeded
+   * - Clock slew at register pins, typical corner
+     - one pin over: ``u_ring.g_macro[3].u_ram.read_q`` at 190.73 ps against 150 ps
    * - DRC
      - the main rule set of the kit (590 KLayout rules) clean, the extra rule set not run
    * - LVS
@@ -572,7 +573,7 @@ What was run and what was not
    * - Metal density
      - not checked
    * - Project checks
-     - clock slew, utilization, power sources, scan shift and four-state reset pass, the clock trunk check fails
+     - clock slew, utilization, power sources, scan shift, four-state reset and the views check pass; the clock trunk check fails (200 of 861 trunks with wires below Metal4 more than 5 um from a pin)
 
 The open items and their figures are listed in ``signoff/pending``.
 
@@ -586,7 +587,7 @@ The SRAMs are macros of the kit and enter the checks through the views of the ki
 DRC and LVS check their pins and the metal around them, not their inside.
 Their timing comes from the Liberty files of the kit, whose fast view is at -55 °C against -40 °C for the standard cells.
 Power and IR drop were analysed at the typical corner only, where the SRAMs count by the energies of their Liberty views and draw their current at their abstract supply pins.
-The SRAM share of the power figure (5.17 mW of 65.3 mW at pass 3) and the drop inside the macros are estimates.
+The SRAM share of the power figure (5.11 mW of 71.4 mW in the closing run) and the drop inside the macros are estimates.
 
 Hand-off views
 --------------
@@ -605,7 +606,9 @@ The Liberty views and ``mca.sdc`` need the grade overlay, which the flow builds 
    * - ``mca.lef``
      - abstract with the die outline, the signal pins, VDD and VSS on TopMetal1, and Metal1 to TopMetal1 obstructed outside the keep-out
    * - ``mca_slow.lib``, ``mca_fast.lib``
-     - timing models at the slow and fast corners, each written with only its corner loaded, derates folded in
+     - timing models at the slow and fast corners, each written with only its corner loaded, derates folded in; their clock-to-output tables hold the late paths, for setup at the SoC side
+   * - ``mca_slow_min.lib``, ``mca_fast_min.lib``
+     - min libraries of the same corners, for early paths (``read_liberty -min``, ``set_min_library``): the same cell with the early clock-to-output tables, for hold at the SoC side
    * - ``mca.v``
      - final netlist without filler cells
    * - ``mca.pg.v``
@@ -617,8 +620,7 @@ The Liberty views and ``mca.sdc`` need the grade overlay, which the flow builds 
    * - ``mca.pins.csv``
      - pin order file (see Pins)
 
-The views now available are from pass 3 (flow at 833db4d).
-The figures above that name pass 3 are refreshed when the views are written again from the closing run.
+``scripts/check_views.py`` compares every arc of the four Liberty files with ``sta`` on the final database and its own extraction at the same corner (2% or 10 ps), and the abstract and pin order with the database; it passed on the closing run's views.
 
 Grade overlay
 ~~~~~~~~~~~~~

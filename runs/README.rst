@@ -98,3 +98,30 @@ A record of each run's cause and fix is in the file named in the last column.
      - 0 (main rules); 0 opens, 0 router markers; 13 SRAM input slews
      - 1,008,700
      - ``closure.rst``
+   * - second closing run: pin-row buffers at SRAM inputs, register clock pins off the trunks, two ECO rounds (flow at 2c002c9, fresh clone, one ``make signoff``)
+     - sign-off
+     - +0.103
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0 (main rules); 0 opens, 0 router markers; one register clock pin at 190.73 ps (typical)
+     - 1,014,603
+     - ``closure.rst``
+   * - trunk guides cut to 2.4 um around the pins, on the second closing run's tree (scratch build)
+     - detailed route
+     - +0.009
+     - 0
+     - -0.137 (fast)
+     - 0
+     - not read; 122 of 861 trunks off Metal4 and Metal5 away from pins
+     - 1,012,909
+     - ``closure.rst``
+   * - the same with the SRAM clock pins on trunks buffered (scratch build)
+     - detailed route
+     - -0.066
+     - -0.089
+     - -0.128 (fast)
+     - 0
+     - not read; 122 of 858 trunks off Metal4 and Metal5 away from pins
+     - 1,014,173
+     - ``closure.rst``

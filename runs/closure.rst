@@ -119,6 +119,22 @@ Diodes now go in ahead of the design repair that sees them, and none of the rout
 What is left is a different group: ring SRAM inputs (``A_DIN``, ``A_ADDR``, ``A_WEN``) over the macros' own 0.595 ns transition limit after detailed routing (worst ``u_ring.g_macro[6]`` ``A_WEN`` 0.78 ns), which the global routes read short.
 The routing stage also ran into a tool fault: with a parasitic estimate from the global routes both before and after the antenna repair, ``repair_design`` stopped with ``EST-0104`` (inconsistent parasitics state), so the first estimate now comes after the diodes.
 
+The first closing run left 13 of them after its ECO (worst ``u_ring.g_macro[0]`` ``A_DIN[29]`` 0.717 ns against 0.595 ns).
+Each of those nets ran from one buffer to the same pin of up to three stacked ring macros, 500 um apart (``A_DIN[29]``: one ``sg13g2_buf_4`` at (347, 722) um driving macros 0, 1 and 2 at x = 20 um), since the ring writes one word to whichever macro it selects.
+Design repair in the ECO, on the extraction, did not split them.
+Fix (2c002c9): placement gives every SRAM input that logic drives a buffer of its own in the pin row, which drives that pin alone, as the outputs already had their first cell there.
+The long nets then end on standard-cell inputs, with the 0.9 ns limit, which the repairs treat like any other net:
+
+.. code-block:: text
+
+   PINROW 480 capture flops and 64 buffers placed beside SRAM outputs, 680 buffers beside SRAM inputs
+   TIMING route limit_violations 37
+   round 1: TIMING eco limit_violations 10
+   round 2: TIMING eco limit_violations 0
+
+After detailed routing 37 limits were exceeded, none at an SRAM pin: the worst were the nets that now feed the pin-row buffers (``write_data[35]`` to four buffers, 1.19 ns against 0.9 ns).
+The ECO's two rounds repaired all of them.
+
 Clock trunks
 ------------
 
@@ -137,10 +153,34 @@ Cutting the lower guides to 2.4 um around the pins took the trunks with detours 
 Cutting only where a guide above Metal3 lies over the pin, and giving the 65 trunks a Metal4 guide over their pins, gave the same error, so the guides are left as the global router writes them and this item stays open.
 The 5 um allowance is derived in the specification (section Clock trunks).
 
-The closing run
----------------
+The router's source names the cause of the trunks without guides above Metal3: the global router applies the clock layer range (``set_routing_layers -clock``) only to clock nets none of whose loads is a register clock pin (``isNonLeafClock``), and a clock gate's clock pin counts as one.
+Every trunk that also drove flops or a gate was therefore globally routed as a leaf, on Metal2 to Metal5.
+On the first closing run's global routes, 55 trunks had Metal2 or Metal3 guides more than 8 um from any of their pins, 52 of them with a register clock pin; those nets carried 268 of the 271 wires below Metal4 that were longer than 20 um.
 
-The closing run started from a fresh clone (build folder new under ``/var/cache``) with ``make signoff`` on 8 back-end threads.
+Fix (2c002c9): after the tree is built, each clock gate on a trunk gets a buffer of its own beside it, and the registers of a trunk move behind one buffer at their middle (``isolate_register_clocks``, before the balancing and again after the fanout split).
+
+.. code-block:: text
+
+   CLOCK 54 clock gates and 69 register groups taken off trunks
+   CLOCK 0 clock gates and 0 register groups taken off trunks
+   TRUNK 861 nets on rule mca_clock_trunk
+   TIMING cts slow setup_wns 0.236 setup_tns 0.000 hold_wns 0.202 hold_tns 0.000
+
+On the new tree's global routes 8 of 861 trunks have guides below Metal4 far from their pins (3 of them the port nets).
+Detailed routing of the second closing run left wires below Metal4 away from the pins on 205 of 861 trunks (355 segments, against 953 on 217 trunks before); the remaining long ones are six nets that drive an SRAM clock pin besides buffers, which the router also counts as a register clock pin, and the rest are access stubs of 5 to 20 um.
+
+Two experiments on the same tree, from the second closing run's placement in a scratch build, route stage only (not in the flow):
+
+* The cut of the lower guides to 2.4 um around the pins (the second attempt above) now routes without ``DRT-0218``: 122 of 861 trunks with wires below Metal4 away from their pins, 190 segments; slow setup +0.009 ns and fast hold -0.137 ns at the routing stage, 26 limits exceeded.
+* The same cut, with each SRAM clock pin on a trunk also given a buffer beside it (63 gates and macro pins taken off trunks): 122 of 858 trunks, 150 segments, all of them access stubs of 5 to about 20 um; slow setup -0.066 ns and fast hold -0.128 ns at the routing stage, 21 limits exceeded, since the SRAMs' clocks arrive one buffer later.
+
+Neither is in the flow yet: each needs a closing run of its own, and both cost setup at the routing stage (slow corner +0.101 ns in the closing run, +0.009 ns with the cut, -0.066 ns with the cut and the SRAM clock buffers, before any ECO).
+Against the 5 um allowance, the stubs that remain lie 5 to 20 um from their pins, so this item stays open after three attempts (guide cut, register clock pins off the trunks, both with the SRAM clock pins): best figure 122 of 858 trunks in the experiment, 200 of 861 in the closing run.
+
+First closing run
+-----------------
+
+The first closing run started from a fresh clone (build folder new under ``/var/cache``) with ``make signoff`` on 8 back-end threads.
 It stopped three times, and each time went on from the stage that the fix changed, with the earlier stages' databases kept by their content hashes:
 
 * The routing stage stopped in ``repair_design`` with ``EST-0104`` (inconsistent parasitics state) when parasitics were estimated from the global routes both before and after the antenna repair (fixed in b91a045).
@@ -189,43 +229,111 @@ The 50 worst setup endpoints at the ECO's input (``7_route.odb`` with its extrac
 
 The first two groups are named here and not yet changed: both meet timing at sign-off, and no further RTL change was made in this pass.
 
+Second closing run
+------------------
+
+The second closing run started from a fresh clone of 2c002c9 (build folder new under ``/var/cache``) with one uninterrupted ``make signoff`` on 8 back-end threads, which took 167 min 47 s from the grade overlay to the views check.
+It carried the pin-row buffers at the SRAM inputs, the register clock pins taken off the trunks, and the min libraries of the views.
+
+.. code-block:: text
+
+   PINROW 480 capture flops and 64 buffers placed beside SRAM outputs, 680 buffers beside SRAM inputs
+   CLOCK 54 clock gates and 69 register groups taken off trunks
+   TIMING cts slow setup_wns 0.236 setup_tns 0.000 hold_wns 0.202 hold_tns 0.000
+   TIMING cts fast setup_wns 2.905 setup_tns 0.000 hold_wns 0.100 hold_tns 0.000
+   TIMING grt slow setup_wns -0.331 setup_tns -0.587 hold_wns 0.252 hold_tns 0.000
+   TIMING route slow setup_wns 0.101 setup_tns 0.000 hold_wns 0.249 hold_tns 0.000
+   TIMING route fast setup_wns 2.995 setup_tns 0.000 hold_wns -0.114 hold_tns -0.235
+   TIMING route limit_violations 37
+   round 1: ECO 183 nets changed
+   round 1: TIMING eco slow setup_wns 0.057 setup_tns 0.000 hold_wns 0.256 hold_tns 0.000
+   round 1: TIMING eco fast setup_wns 2.989 setup_tns 0.000 hold_wns 0.048 hold_tns 0.000
+   round 1: TIMING eco limit_violations 10
+   round 2: ECO 55 nets changed
+   round 2: TIMING eco slow setup_wns 0.103 setup_tns 0.000 hold_wns 0.236 hold_tns 0.000
+   round 2: TIMING eco fast setup_wns 2.994 setup_tns 0.000 hold_wns 0.051 hold_tns 0.000
+   round 2: TIMING eco limit_violations 0
+   FAIL  electrical   19 of 20 items passed
+           fail pending/*: nothing fails under the pending row mca:electrical: remove the row
+   PASS  slack        39 of 39 items passed
+   FAIL  clocks       20 of 22 items passed
+           fail slew/func/typ_1p20V_25C: 190.73 ps (at most 150), u_ring.g_macro[3].u_ram.read_q$_DFF_PN0_/CLK; 1 of 7349 pins over
+   FAIL  record       16 of 18 items passed
+   SIGNOFF FAIL mca (not signed off): 27 passed; failed: clocks, electrical, record
+   PASS  clock_slew
+   FAIL  trunks (exit 1, build/own/trunks.log)
+   PASS  utilization
+   PASS  power_sources
+   PASS  scan_shift
+   PASS  fourstate
+   check_views: PASS
+
+Electrical passed: no slew, capacitance or fanout limit is exceeded at any corner or mode, and what failed was the pending row that no longer applied.
+Sign-off read setup +0.103 ns at the slow corner and hold +0.051 ns at the fast corner, the ECO's own figures.
+Record failed on the figures that the changes moved: power 71.39 mW against 69.33 mW recorded, and 15,288 excepted endpoints against 15,286.
+
+A new miss appeared in clocks: the clock pin of ``u_ring.g_macro[3].u_ram.read_q`` reached 190.73 ps at the typical corner, against 150 ps.
+A ``sg13g2_buf_8`` that ``repair_clock_nets`` inserted (``max_length26081``) drives that one register over 378 um; in the first closing run the register sat near its tree and the worst clock pin read 79 ps.
+The flow times only the slow and fast corners, and no limit there caught it (0.257 ns at the slow corner against the clock nets' 0.45 ns).
+Fix (5afab6b): the ECO gives every register clock pin over 150 ps at the slow corner, where transitions are longest, a buffer of its own beside it, gives the new trunk the trunk rule, and counts such pins as unrepaired; the loop may now take three rounds.
+On the database above it finds exactly that one pin.
+
 .. list-table::
    :header-rows: 1
 
    * - Class
      - Pass 3 (833db4d)
-     - Closing run
+     - First closing run (aa24860)
+     - Second closing run (2c002c9)
    * - Setup WNS, slow corner
      - -0.050 ns, 2 endpoints
      - +0.258 ns
+     - +0.103 ns
    * - Hold WNS, fast corner
      - +0.019 ns
      - +0.045 ns
+     - +0.051 ns
    * - Slew misses (slow corner, func)
      - 26
      - 13 (ring SRAM inputs only)
+     - 0
    * - Capacitance misses (slow corner)
      - 5
      - 0
+     - 0
+   * - Register clock pins over 150 ps (typical corner)
+     - 0 (worst 147 ps)
+     - 0 (worst 79 ps)
+     - 1 (190.73 ps)
    * - Trunks without the rule
      - 30 of 665
      - 0 of 794
+     - 0 of 861
    * - Trunks with wires below Metal4 more than 5 um from a pin
      - 192 of 665
-     - 217 of 794
+     - 217 of 794 (953 segments)
+     - 200 of 861 (354 segments)
    * - Data pins over 0.9 ns (trunk check)
      - 20
+     - 0
      - 0
    * - Power, workload, typical corner
      - 65.3 mW
      - 69.3 mW
+     - 71.4 mW
    * - IR drop VDD / VSS
      - 0.86% / 0.08%
      - 0.39% / 0.09%
+     - 0.71% / 0.10%
+   * - Timing models' early clock-to-output against the database
+     - not checked
+     - up to 0.565 ns late (one table)
+     - within 3.7 ps (min libraries)
 
 Not done or not run in this pass:
 
-* The ECO's second round after the RSZ-0074 fix, and a loop that converges on the 13 SRAM input slews, which design repair on the extraction did not clear.
-* A release run (``--release``): electrical is still open.
+* The guide cut and the SRAM clock buffers for the trunks, which the experiments above support, are not in the flow: each needs a closing run.
+* The two setup groups within 0.3 ns named under First closing run (``tree_row`` to ``group_sad_q`` is again the worst path, +0.103 ns) were not changed.
+* A release run (``--release``): the clock pin above, and the trunk check, are open.
 * The kit's extra DRC rules and metal density, as before.
-* ``ECO N nets changed`` counts only nets that still had wires after the repair, so the 163 of the closing run can miss nets whose wires the incremental global route had already removed.
+* ``ECO N nets changed`` counts only nets that still had wires after the repair, so the counts above can miss nets whose wires the incremental global route had already removed.
