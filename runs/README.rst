@@ -125,3 +125,12 @@ A record of each run's cause and fix is in the file named in the last column.
      - not read; 122 of 858 trunks off Metal4 and Metal5 away from pins
      - 1,014,173
      - ``closure.rst``
+   * - second closing run, ECO again with register clock pins buffered, three rounds (flow at 5afab6b from the ECO on, same build)
+     - sign-off
+     - +0.085
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0 (main rules); 0 opens, 0 router markers; SIGNOFF PASS
+     - 1,014,837
+     - ``closure.rst``

@@ -278,6 +278,33 @@ The flow times only the slow and fast corners, and no limit there caught it (0.2
 Fix (5afab6b): the ECO gives every register clock pin over 150 ps at the slow corner, where transitions are longest, a buffer of its own beside it, gives the new trunk the trunk rule, and counts such pins as unrepaired; the loop may now take three rounds.
 On the database above it finds exactly that one pin.
 
+``make signoff`` at 5afab6b then ran again in the same build: the stages up to routing were kept by their content hashes, and the ECO (whose script had changed), the finish, the sign-off, the project's checks and the views ran again.
+
+.. code-block:: text
+
+   round 1: ECO 1 register clock pins over 0.150 ns at the slow corner
+   round 1: ECO 184 nets changed
+   round 1: TIMING eco slow setup_wns 0.033 setup_tns 0.000 hold_wns 0.254 hold_tns 0.000
+   round 1: TIMING eco fast setup_wns 2.995 setup_tns 0.000 hold_wns 0.052 hold_tns 0.000
+   round 1: TIMING eco limit_violations 3
+   round 2: ECO 0 register clock pins over 0.150 ns at the slow corner
+   round 2: TIMING eco slow setup_wns 0.122 setup_tns 0.000 hold_wns 0.245 hold_tns 0.000
+   round 2: TIMING eco limit_violations 18
+   round 3: ANTENNA eco round 0: 4 diodes, 0 nets rerouted
+   round 3: TIMING eco slow setup_wns 0.085 setup_tns 0.000 hold_wns 0.250 hold_tns 0.000
+   round 3: TIMING eco fast setup_wns 2.988 setup_tns 0.000 hold_wns 0.049 hold_tns 0.000
+   round 3: TIMING eco limit_violations 0
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS mca: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Sign-off reads the ECO's own figures: setup +0.085 ns at the slow corner (``tree_row[1]`` to ``group_sad_q[61]``), hold +0.049 ns at the fast corner.
+The worst register clock pin is now 54 ps at the typical corner, and the worst slew 0.887 ns against 0.9 ns.
+The loop did not improve monotonically: round 2's reroute and its 20 diodes raised the misses from 3 to 18 (the worst a net with two new diodes at 1.51 ns), and round 3 repaired them all with 4 diodes after its reroute.
+Diodes added after the last repair remain the loop's weak point: a round that ends with misses is only caught by the next one, and three rounds are the most the flow allows.
+
 .. list-table::
    :header-rows: 1
 
@@ -285,55 +312,67 @@ On the database above it finds exactly that one pin.
      - Pass 3 (833db4d)
      - First closing run (aa24860)
      - Second closing run (2c002c9)
+     - Second closing run, ECO at 5afab6b
    * - Setup WNS, slow corner
      - -0.050 ns, 2 endpoints
      - +0.258 ns
      - +0.103 ns
+     - +0.085 ns
    * - Hold WNS, fast corner
      - +0.019 ns
      - +0.045 ns
      - +0.051 ns
+     - +0.049 ns
    * - Slew misses (slow corner, func)
      - 26
      - 13 (ring SRAM inputs only)
      - 0
+     - 0
    * - Capacitance misses (slow corner)
      - 5
+     - 0
      - 0
      - 0
    * - Register clock pins over 150 ps (typical corner)
      - 0 (worst 147 ps)
      - 0 (worst 79 ps)
      - 1 (190.73 ps)
+     - 0 (worst 54 ps)
    * - Trunks without the rule
      - 30 of 665
      - 0 of 794
      - 0 of 861
+     - 0 of 862
    * - Trunks with wires below Metal4 more than 5 um from a pin
      - 192 of 665
      - 217 of 794 (953 segments)
      - 200 of 861 (354 segments)
+     - 196 of 862 (343 segments)
    * - Data pins over 0.9 ns (trunk check)
      - 20
+     - 0
      - 0
      - 0
    * - Power, workload, typical corner
      - 65.3 mW
      - 69.3 mW
      - 71.4 mW
+     - 71.4 mW
    * - IR drop VDD / VSS
      - 0.86% / 0.08%
      - 0.39% / 0.09%
+     - 0.71% / 0.10%
      - 0.71% / 0.10%
    * - Timing models' early clock-to-output against the database
      - not checked
      - up to 0.565 ns late (one table)
      - within 3.7 ps (min libraries)
+     - within 3.7 ps (min libraries)
 
 Not done or not run in this pass:
 
 * The guide cut and the SRAM clock buffers for the trunks, which the experiments above support, are not in the flow: each needs a closing run.
-* The two setup groups within 0.3 ns named under First closing run (``tree_row`` to ``group_sad_q`` is again the worst path, +0.103 ns) were not changed.
-* A release run (``--release``): the clock pin above, and the trunk check, are open.
+* The two setup groups within 0.3 ns named under First closing run (``tree_row`` to ``group_sad_q`` is again the worst path, +0.085 ns) were not changed.
+* The trunk check is open (own check, ``signoff/pending``).
 * The kit's extra DRC rules and metal density, as before.
 * ``ECO N nets changed`` counts only nets that still had wires after the repair, so the counts above can miss nets whose wires the incremental global route had already removed.
