@@ -134,3 +134,12 @@ A record of each run's cause and fix is in the file named in the last column.
      - 0 (main rules); 0 opens, 0 router markers; SIGNOFF PASS
      - 1,014,837
      - ``closure.rst``
+   * - release 1.0: ``signoff run --release`` on the second closing run's final database
+     - release
+     - +0.085
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0 (main rules); SIGNOFF PASS
+     - 1,014,837
+     - ``release_1_0.rst``
