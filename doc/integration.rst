@@ -6,7 +6,7 @@ It holds 58,024 placed standard cells (closing run) around eight RM_IHPSG13_1P_5
 These notes are for the SoC team that places the block.
 Ports, registers and protocols are in the Rebab-MCA interface, and the arithmetic and schedule in the Rebab-MCA specification.
 
-The block is signed off (SIGNOFF PASS; see What was run and what was not).
+The sign-off command passes on the block (SIGNOFF PASS), and the project's clock trunk check is still open (see What was run and what was not).
 Figures marked "closing run" below come from the second closing run (Closure, section Second closing run), built from a fresh clone with the flow at 2c002c9 and its ECO run again at 5afab6b, from its final database, its sign-off report and the views written from it.
 
 Outline
