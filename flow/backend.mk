@@ -41,8 +41,8 @@ $(MCA_BUILD)/7_route.odb: $(MCA_BUILD)/7_route.hash
 # Each round repairs what the last extraction shows and routes every net
 # again. A round with nothing to repair ends the loop, and the last routed
 # round becomes the ECO's database. A round takes about 25 minutes, and one
-# that finds nothing to repair a few, so the loop stops after three.
-ECO_ROUNDS = 3
+# that finds nothing to repair a few, so the loop stops after four.
+ECO_ROUNDS = 4
 
 $(MCA_BUILD)/8_eco.odb: $(MCA_BUILD)/8_eco.hash
 	rm -f $(MCA_BUILD)/8_eco_round*

@@ -91,17 +91,16 @@ proc mean_arrival { pins } {
   return [expr {$sum / [llength $pins]}]
 }
 
-# FANOUT
-# A tree buffer with more than 8 loads is cloned, each copy taking a share
-# of the loads, in order of their x position.
 # REGISTER CLOCK PINS OFF THE TRUNKS
 # The global router gives a clock net the trunk layers only while none of
 # its loads is a register's clock pin, a clock gate's included; a trunk that
 # also drives such a pin is routed as a leaf, on any layer. So no trunk
 # drives one: each clock gate on a trunk takes its clock from a buffer of
 # its own beside it, and a trunk's registers move behind one buffer at
-# their middle, which makes their net a last stage. Macro clock pins are no
-# register clock pins to the router and stay where they are.
+# their middle, which makes their net a last stage. The router counts a
+# macro clock pin as a register clock pin too, and the repeaters that
+# repair_clock_nets strings along a long clock wire can tap a macro on the
+# way: see separate_macro_clocks.
 proc near_driver { net inst } {
   set driver [$net getFirstOutput]
   if { $driver == "NULL" } {
@@ -145,6 +144,62 @@ proc isolate_register_clocks { } {
   puts "CLOCK $gates clock gates and $groups register groups taken off trunks"
 }
 
+# A trunk that also drives macro clock pins gives up its further stages to
+# a copy of its driver on the driver's own input net, so that its macros
+# keep their clock stage and their net becomes a last stage. Nets are taken
+# from the leaves up, so that a copy added to a net that is itself mixed
+# moves on with that net's stages. A driver that is no buffer or inverter
+# cannot be copied, and its macro pins take a buffer beside them instead.
+proc separate_macro_clocks { } {
+  set copies 0
+  set buffers 0
+  foreach port {core_clk ctrl_clk sensor_clk} {
+    foreach net [lreverse [dict get [walk_clock $port] trunks]] {
+      set macros {}
+      set stages {}
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if { [$master isBlock] } {
+          lappend macros $iterm
+        } elseif { [$master getName] != "sg13g2_antennanp" } {
+          lappend stages $iterm
+        }
+      }
+      if { [llength $macros] == 0 || [llength $stages] == 0 } {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      set inst [expr {$driver == "NULL" ? "NULL" : [$driver getInst]}]
+      set input "NULL"
+      if { $inst != "NULL" && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] } {
+        foreach iterm [$inst getITerms] {
+          if { [$iterm isInputSignal] } {
+            set input [$iterm getNet]
+          }
+        }
+      }
+      if { $input == "NULL" } {
+        foreach iterm $macros {
+          insert_clock_buffer $iterm [[$iterm getInst] getName]_[[$iterm getMTerm] getName]_buffer
+          incr buffers
+        }
+        continue
+      }
+      set copy [insert_branch $input $stages [$net getName]_stages]
+      $copy swapMaster [$inst getMaster]
+      $copy setLocation {*}[$inst getLocation]
+      incr copies
+    }
+  }
+  puts "CLOCK $copies drivers copied and $buffers macro clock pins buffered to take macros off trunks"
+}
+
+# FANOUT
+# A tree buffer with more than 8 loads is cloned, each copy taking a share
+# of the loads, in order of their x position.
 proc split_clock_fanout { } {
   set block [ord::get_db_block]
   set count 0
@@ -482,4 +537,65 @@ proc unroute_changed { } {
     }
   }
   return $touched
+}
+
+# TRUNK ACCESS
+# The global router gives a trunk guides on Metal1 to Metal3 over its pin
+# gcells and some of their neighbours, and the detailed router then joined
+# nearby pins there instead of on Metal4. Below Metal4 the guides are cut
+# to the pins' own surroundings. The detailed router widens each guide to
+# whole gcells (7.2 um) and only charges a wire outside its guides twice its
+# length, so this narrows the lower layers, and does not bar them.
+proc tighten_trunk_guides { reach } {
+  set block [ord::get_db_block]
+  set distance [ord::microns_to_dbu $reach]
+  set nets 0
+  set guides 0
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if { $rule == "NULL" || [$rule getName] != $::grade_trunk_rule } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [$iterm getBBox]
+    }
+    set lower {}
+    set upper 0
+    foreach guide [$net getGuides] {
+      if { [[$guide getLayer] getName] in {Metal1 Metal2 Metal3} } {
+        lappend lower $guide
+      } else {
+        set upper 1
+      }
+    }
+    # A short trunk can have no guide above Metal3 at all.
+    if { !$upper } {
+      continue
+    }
+    set access {}
+    foreach guide $lower {
+      set box [$guide getBox]
+      set cut 0
+      foreach pin $pins {
+        if { [$pin xMax] < [$box xMin] || [$pin xMin] > [$box xMax] || [$pin yMax] < [$box yMin] || [$pin yMin] > [$box yMax] } {
+          continue
+        }
+        lappend access [list [$guide getLayer] [$guide getViaLayer] [$guide isConnectedToTerm] \
+          [expr {[$pin xMin] - $distance}] [expr {[$pin yMin] - $distance}] [expr {[$pin xMax] + $distance}] [expr {[$pin yMax] + $distance}]]
+        set cut 1
+      }
+      if { $cut } {
+        odb::dbGuide_destroy $guide
+        incr guides
+      }
+    }
+    foreach entry [lsort -unique $access] {
+      lassign $entry layer via term x0 y0 x1 y1
+      set guide [odb::dbGuide_create $net $layer $via [odb::Rect x $x0 $y0 $x1 $y1] 0]
+      $guide setIsConnectedToTerm $term
+    }
+    incr nets
+  }
+  puts "TRUNK $guides guides below Metal4 on $nets trunks cut to [format %g $reach] um around the pins"
 }

@@ -32,11 +32,13 @@ read_flow_sdc
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 400
 isolate_register_clocks
+separate_macro_clocks
 balance_clock core_clk
 balance_clock sensor_clk
 balance_clock ctrl_clk core_clk
 split_clock_fanout
 isolate_register_clocks
+separate_macro_clocks
 estimate_parasitics -placement
 detailed_placement
 

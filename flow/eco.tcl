@@ -114,6 +114,9 @@ foreach net [$block getNets] {
 puts "ECO $rerouted nets rerouted"
 global_route -end_incremental -congestion_report_file $stem.congestion.rpt
 
+# Every net is routed from its guides, so the trunks' guides below Metal4
+# are cut again, the new trunks' among them.
+tighten_trunk_guides 2.4
 set route_args [list -output_drc $stem.drc.rpt -verbose 1]
 detailed_route {*}$route_args
 # Diode insertion legalizes the cells around each diode, and the nets of

@@ -61,6 +61,7 @@ report_timing_summary grt
 write_db ${stem}_grt.odb
 
 # DETAILED ROUTE
+tighten_trunk_guides 2.4
 set route_args [list -output_drc $stem.drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
