@@ -402,7 +402,9 @@ Trunks carry the doubled rule (0.4 um width and 0.42 um spacing) on Metal4 and M
 The global router keeps a clock net on those layers only while none of its loads is a register clock pin, and the clock pin of a clock gate counts as one.
 So no trunk drives a register clock pin: the tree stage gives each clock gate on a trunk a buffer of its own beside the gate, and moves the registers of a trunk behind one buffer at their middle, whose net is then a last stage (``isolate_register_clocks`` in ``flow/backend.tcl``).
 The net from such a buffer to its gate is a trunk of a few micrometres, all of it pin access.
+An SRAM clock pin counts as a register clock pin to the router as well; where a repeater chain on a long clock wire taps a macro on its way, the repeaters that follow move to a copy of the tap's driver on the driver's input net, so the macro keeps its stage and its net becomes a last stage (``separate_macro_clocks``).
 Below Metal4 a trunk may only reach its pins.
+Before detailed routing, a trunk's guides on Metal1 to Metal3 are cut to 2.4 um around its pins (``tighten_trunk_guides``).
 Each sink of a trunk is a buffer or gate input on Metal1, which the router reaches through a via stack and short Metal2 and Metal3 stubs to the nearest Metal4 track that leaves room for the doubled spacing.
 That track can lie up to about ten 0.48 um tracks from the pin, so wires below Metal4 are accepted within 5 um of a pin of the same net.
 A longer wire there is routing rather than access.
