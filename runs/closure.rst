@@ -174,8 +174,28 @@ Two experiments on the same tree, from the second closing run's placement in a s
 * The cut of the lower guides to 2.4 um around the pins (the second attempt above) now routes without ``DRT-0218``: 122 of 861 trunks with wires below Metal4 away from their pins, 190 segments; slow setup +0.009 ns and fast hold -0.137 ns at the routing stage, 26 limits exceeded.
 * The same cut, with each SRAM clock pin on a trunk also given a buffer beside it (63 gates and macro pins taken off trunks): 122 of 858 trunks, 150 segments, all of them access stubs of 5 to about 20 um; slow setup -0.066 ns and fast hold -0.128 ns at the routing stage, 21 limits exceeded, since the SRAMs' clocks arrive one buffer later.
 
-Neither is in the flow yet: each needs a closing run of its own, and both cost setup at the routing stage (slow corner +0.101 ns in the closing run, +0.009 ns with the cut, -0.066 ns with the cut and the SRAM clock buffers, before any ECO).
-Against the 5 um allowance, the stubs that remain lie 5 to 20 um from their pins, so this item stays open after three attempts (guide cut, register clock pins off the trunks, both with the SRAM clock pins): best figure 122 of 858 trunks in the experiment, 200 of 861 in the closing run.
+Neither was in the flow of the second closing run, and both cost setup at the routing stage there (slow corner +0.101 ns in the closing run, +0.009 ns with the cut, -0.066 ns with the cut and the SRAM clock buffers, before any ECO).
+
+The SRAM clock pins came back in a form that adds no stage (c57e3d3).
+The six nets are repeater chains that ``repair_clock_nets`` strung along long clock wires, each tapping a macro on its way, for example ``net26054``, driven by ``wire26064``, with the clock pins of ring macros 4 and 5 and the next ``sg13g2_buf_16``.
+``separate_macro_clocks`` moves the repeaters of such a net to a copy of its driver on the driver's input net, so that the macros keep their stage and their net becomes a last stage; the guide cut is back in the routing stage and in the ECO, which routes every net again from its guides.
+On the same placement the macros' mean clock arrival moved from 2.280 to 2.267 ns and the setup slack at the tree from +0.236 to +0.241 ns:
+
+.. code-block:: text
+
+   CLOCK 6 drivers copied and 0 macro clock pins buffered to take macros off trunks
+   TRUNK 863 nets on rule mca_clock_trunk
+   TRUNK 9658 guides below Metal4 on 855 trunks cut to 2.4 um around the pins
+
+What is left is in the detailed router's costs, read in its source (``FlexGridGraph::getCosts``, ``GuideProcessor``).
+A guide widens to whole gcells of 7.2 um, and a pin's gcell always keeps guides on every layer down to the pin, since the router adds them where they are missing.
+A wire outside the guides costs only twice its length (``GUIDECOST`` 1, not a command option), and each via about eight track pitches.
+Joining a pin to a trunk wire a few micrometres away therefore costs less on Metal3, in the pin's gcell or just outside it, than through two more vias and the same length on Metal4 and Metal5.
+At the routing stage of the third closing run, 160 such wires remained on 126 of 863 trunks (``scripts/trunk_stubs.py`` on ``7_route.odb``): 127 of them start within 2 um of a pin, 34 are under 5 um long, 42 are 5 to 7.2 um, 65 are 7.2 to 15 um and 19 are longer.
+
+A fourth attempt tested the gcell size (scratch build, the third closing run's global routes, detailed route only): the router's gcell grid set to 2.4 um, with the trunks' lower guides cut to 1 um around the pins.
+Trunks with such wires fell from 126 to 98 of 863, but the wires rose from 160 to 197, 109 of them under 5 um and 143 more than 2 um from any pin, jogs between Metal4 pieces, and one routing violation was left; it is not in the flow.
+The item stays open after four attempts (register clock pins off the trunks; guide cut; SRAM clock pins off the trunks; gcell size); each removed a cause the router's lines or source named, and what remains is the router's own trade-off between a guide and a via.
 
 First closing run
 -----------------
@@ -305,6 +325,69 @@ The worst register clock pin is now 54 ps at the typical corner, and the worst s
 The loop did not improve monotonically: round 2's reroute and its 20 diodes raised the misses from 3 to 18 (the worst a net with two new diodes at 1.51 ns), and round 3 repaired them all with 4 diodes after its reroute.
 Diodes added after the last repair remain the loop's weak point: a round that ends with misses is only caught by the next one, and three rounds are the most the flow allows.
 
+Third closing run
+-----------------
+
+The third closing run started from a fresh clone of c57e3d3 (build folder new under ``/var/cache``) with one uninterrupted ``make signoff`` on 8 back-end threads, which took 4 h 24 min from the grade overlay to the views check.
+It carried the macro clock pins taken off the trunks by a copy of the driver, the trunk guide cut at routing and in the ECO, and a loop of up to four ECO rounds; the stages up to placement are those of the second closing run, and gave the same figures.
+A scratch build that ran the clock tree and the routing stage from the second closing run's placement ahead of it gave the same figures, line for line.
+
+.. code-block:: text
+
+   CLOCK 6 drivers copied and 0 macro clock pins buffered to take macros off trunks
+   TIMING cts slow setup_wns 0.241 setup_tns 0.000 hold_wns 0.196 hold_tns 0.000
+   TIMING grt slow setup_wns -0.164 setup_tns -0.254 hold_wns 0.263 hold_tns 0.000
+   TIMING grt limit_violations 32
+   TRUNK 9658 guides below Metal4 on 855 trunks cut to 2.4 um around the pins
+   TIMING route slow setup_wns -0.276 setup_tns -0.893 hold_wns 0.228 hold_tns 0.000
+   TIMING route fast setup_wns 2.964 setup_tns 0.000 hold_wns -0.122 hold_tns -0.264
+   TIMING route limit_violations 57
+   round 1: ECO 172 nets changed
+   round 1: ANTENNA eco round 0: 55 diodes, 0 nets rerouted
+   round 1: TIMING eco slow setup_wns 0.218 setup_tns 0.000 hold_wns 0.224 hold_tns 0.000
+   round 1: TIMING eco fast setup_wns 2.969 setup_tns 0.000 hold_wns 0.047 hold_tns 0.000
+   round 1: TIMING eco limit_violations 16
+   round 2: ECO 73 nets changed
+   round 2: ANTENNA eco round 0: 36 diodes, 0 nets rerouted
+   round 2: TIMING eco slow setup_wns 0.130 setup_tns 0.000 hold_wns 0.242 hold_tns 0.000
+   round 2: TIMING eco limit_violations 21
+   round 3: ECO 16 nets changed
+   round 3: TIMING eco slow setup_wns 0.001 setup_tns 0.000 hold_wns 0.218 hold_tns 0.000
+   round 3: TIMING eco fast setup_wns 2.969 setup_tns 0.000 hold_wns 0.053 hold_tns 0.000
+   round 3: TIMING eco limit_violations 1
+   round 4: ECO 26 nets changed
+   round 4: ANTENNA eco round 0: 14 diodes, 0 nets rerouted
+   round 4: TIMING eco slow setup_wns 0.276 setup_tns 0.000 hold_wns 0.226 hold_tns 0.000
+   round 4: TIMING eco fast setup_wns 2.958 setup_tns 0.000 hold_wns 0.053 hold_tns 0.000
+   round 4: TIMING eco limit_violations 0
+   ECO: not converged after 4 rounds
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       22 of 22 items passed
+   FAIL  record       17 of 18 items passed
+           fail excepted_endpoints: 15280, recorded as 15288 (within 0.02)
+   SIGNOFF FAIL mca (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+   PASS  clock_slew
+   FAIL  trunks (exit 1, build/own/trunks.log)
+   PASS  utilization
+   PASS  power_sources
+   PASS  scan_shift
+   PASS  fourstate
+
+The routing stage's setup miss (-0.276 ns, ``u_search.u_control.row_valid[2]`` through seven ``sg13g2_buf_1`` and a ``nand2_2`` at 0.95 ns into an engine's ``sad``) was a slew and load problem, which the first round's design repair took away (``No setup violations found`` before its timing repair).
+The loop message means only that no round began with nothing to repair: the fourth round's result has no limit miss and met timing, and it went to the finish.
+The loop is still not monotonic: each round routes every net again and adds diodes after its repair (55, 36, 18 and 14 in the first antenna pass of each round).
+In the second round, fanout repair had split a net whose diodes counted as loads and gave the share 400 um away a ``sg13g2_buf_1`` (``fanout27719``, 990 um of Metal2 and Metal3, 1.54 ns), and another net carried 18 diodes (fanout 21); the third and fourth rounds repaired them.
+
+Record failed only on the excepted endpoints, which moved with the tree (15,280 against 15,288).
+``signoff run --record --only exceptions,power,slack`` on this database renewed ``runs/signoff.csv`` (3818a84), and ``signoff run --release`` on the same database then ended ``SIGNOFF PASS mca: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (``release_1_1.rst``).
+
+Sign-off reads setup +0.276 ns at the slow corner (``u_search.u_control.row_select[44]`` to ``g_row[2].g_column[12].u_engine.sad[15]``) and hold +0.053 ns at the fast corner, the ECO's own figures.
+The worst slew is 0.799 ns against 0.9 ns, the worst register clock pin 54 ps at the typical corner, power 71.48 mW, IR drop 0.67% on VDD and 0.10% on VSS, and 58,055 placed cells.
+
+The trunk check on the final database: 125 of 864 trunks keep 148 wires below Metal4 more than 5 um from a pin, against 196 of 862 and 343 wires on the second closing run's; every trunk has the rule and no pin is over its transition.
+By ``scripts/trunk_stubs.py``, 121 of the 148 start within 2 um of a pin: 24 are under 5 um long, 43 are 5 to 7.2 um, 59 are 7.2 to 15 um and 22 are longer.
+
 .. list-table::
    :header-rows: 1
 
@@ -313,23 +396,28 @@ Diodes added after the last repair remain the loop's weak point: a round that en
      - First closing run (aa24860)
      - Second closing run (2c002c9)
      - Second closing run, ECO at 5afab6b
+     - Third closing run (c57e3d3)
    * - Setup WNS, slow corner
      - -0.050 ns, 2 endpoints
      - +0.258 ns
      - +0.103 ns
      - +0.085 ns
+     - +0.276 ns
    * - Hold WNS, fast corner
      - +0.019 ns
      - +0.045 ns
      - +0.051 ns
      - +0.049 ns
+     - +0.053 ns
    * - Slew misses (slow corner, func)
      - 26
      - 13 (ring SRAM inputs only)
      - 0
      - 0
+     - 0
    * - Capacitance misses (slow corner)
      - 5
+     - 0
      - 0
      - 0
      - 0
@@ -338,18 +426,22 @@ Diodes added after the last repair remain the loop's weak point: a round that en
      - 0 (worst 79 ps)
      - 1 (190.73 ps)
      - 0 (worst 54 ps)
+     - 0 (worst 54 ps)
    * - Trunks without the rule
      - 30 of 665
      - 0 of 794
      - 0 of 861
      - 0 of 862
+     - 0 of 864
    * - Trunks with wires below Metal4 more than 5 um from a pin
      - 192 of 665
      - 217 of 794 (953 segments)
      - 200 of 861 (354 segments)
      - 196 of 862 (343 segments)
+     - 125 of 864 (148 segments)
    * - Data pins over 0.9 ns (trunk check)
      - 20
+     - 0
      - 0
      - 0
      - 0
@@ -358,21 +450,25 @@ Diodes added after the last repair remain the loop's weak point: a round that en
      - 69.3 mW
      - 71.4 mW
      - 71.4 mW
+     - 71.5 mW
    * - IR drop VDD / VSS
      - 0.86% / 0.08%
      - 0.39% / 0.09%
      - 0.71% / 0.10%
      - 0.71% / 0.10%
+     - 0.67% / 0.10%
    * - Timing models' early clock-to-output against the database
      - not checked
      - up to 0.565 ns late (one table)
      - within 3.7 ps (min libraries)
      - within 3.7 ps (min libraries)
+     - within 3.7 ps (min libraries)
 
 Not done or not run in this pass:
 
-* The guide cut and the SRAM clock buffers for the trunks, which the experiments above support, are not in the flow: each needs a closing run.
-* The two setup groups within 0.3 ns named under First closing run (``tree_row`` to ``group_sad_q`` is again the worst path, +0.085 ns) were not changed.
-* The trunk check is open (own check, ``signoff/pending``).
+* The two setup groups within 0.3 ns named under First closing run were not changed; in the third closing run the worst path is an engine's ``sad`` again, at +0.276 ns.
+* The trunk check is open (own check, ``signoff/pending``), after the four attempts under Clock trunks.
+* The ECO loop still routes every net again in each round and adds diodes after its repair; it ended clean in the third closing run only at its fourth round, and a round that ends with misses is only caught by the next.
+  Its message ``not converged`` means that no round began with nothing to repair, and the loop has no round left to confirm the last one.
 * The kit's extra DRC rules and metal density, as before.
 * ``ECO N nets changed`` counts only nets that still had wires after the repair, so the counts above can miss nets whose wires the incremental global route had already removed.
