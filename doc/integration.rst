@@ -2,12 +2,12 @@ Rebab-MCA integration notes
 ===========================
 
 ``mca`` is the motion-compensated slice accumulator of the camera SoC, hardened as one flat IHP SG13G2 block at 115 MHz.
-It holds 58,024 placed standard cells (closing run) around eight RM_IHPSG13_1P_512x64 ring macros and two RM_IHPSG13_2P_256x32 tile macros, and it is timed for the AEC-Q100 Grade 1 overlay.
+It holds 58,055 placed standard cells (closing run) around eight RM_IHPSG13_1P_512x64 ring macros and two RM_IHPSG13_2P_256x32 tile macros, and it is timed for the AEC-Q100 Grade 1 overlay.
 These notes are for the SoC team that places the block.
 Ports, registers and protocols are in the Rebab-MCA interface, and the arithmetic and schedule in the Rebab-MCA specification.
 
 The sign-off command passes on the block (SIGNOFF PASS), and the project's clock trunk check is still open (see What was run and what was not).
-Figures marked "closing run" below come from the second closing run (Closure, section Second closing run), built from a fresh clone with the flow at 2c002c9 and its ECO run again at 5afab6b, from its final database, its sign-off report and the views written from it.
+Figures marked "closing run" below come from the third closing run (Closure, section Third closing run), built from a fresh clone of c57e3d3 with one ``make signoff``, from its final database, its sign-off report and the views written from it; pins, scan chains and the feed points are the same as in the second closing run.
 
 Outline
 -------
@@ -178,7 +178,7 @@ If the SoC grid has another pitch or offset, the constants are set to it, the fi
 IR drop
 ~~~~~~~
 
-Sign-off analyses the static drop at the typical corner (1.20 V, 25 °C), with the workload power of 71.4 mW (closing run) and ideal supplies at the feed points.
+Sign-off analyses the static drop at the typical corner (1.20 V, 25 °C), with the workload power of 71.5 mW (closing run) and ideal supplies at the feed points.
 
 .. list-table::
    :header-rows: 1
@@ -189,13 +189,13 @@ Sign-off analyses the static drop at the typical corner (1.20 V, 25 °C), with t
      - Left for the SoC grid
      - Source
    * - VDD
-     - 0.71% (8.6 mV)
-     - 2.29% (about 27.4 mV)
-     - closing run (flow at 5afab6b), sign-off ir
+     - 0.67% (8.1 mV)
+     - 2.33% (about 27.9 mV)
+     - closing run (flow at c57e3d3), sign-off ir
    * - VSS
      - 0.10% (1.2 mV)
      - 2.90% (about 34.8 mV)
-     - closing run (flow at 5afab6b), sign-off ir
+     - closing run (flow at c57e3d3), sign-off ir
 
 The budget is 3% of the supply per rail (``ir_drop_pct`` in ``signoff/mca.limits.toml``).
 The static drop of the SoC grid from its supply to the feed points has to stay within the share left above.
@@ -248,7 +248,7 @@ The hand-off SDC propagates all three clocks, and the timing models carry the in
 The SoC times the block with propagated clocks and balances its clock tree against these figures.
 Min and max span the clock arrivals inside the block, and both include the grade derates (see Timing).
 
-.. list-table:: Insertion delay, rising edge, ns (closing-run timing models ``mca_slow.lib`` and ``mca_fast.lib``, flow at 5afab6b)
+.. list-table:: Insertion delay, rising edge, ns (closing-run timing models ``mca_slow.lib`` and ``mca_fast.lib``, flow at c57e3d3)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -258,24 +258,24 @@ Min and max span the clock arrivals inside the block, and both include the grade
      - Fast, min
      - Fast, max
    * - ``core_clk``
-     - 1.297
-     - 3.472
-     - 0.592
-     - 1.581
+     - 1.277
+     - 3.485
+     - 0.584
+     - 1.587
    * - ``ctrl_clk``
-     - 2.738
-     - 3.181
-     - 1.245
-     - 1.458
+     - 2.742
+     - 3.184
+     - 1.250
+     - 1.461
    * - ``sensor_clk``
-     - 1.498
-     - 1.796
-     - 0.669
-     - 0.805
+     - 1.499
+     - 1.791
+     - 0.667
+     - 0.801
 
 The port budgets below count from the mean clock arrival at the registers on port paths.
 
-.. list-table:: Mean arrival at the port registers, ns (sign-off clocks, closing run, flow at 5afab6b)
+.. list-table:: Mean arrival at the port registers, ns (sign-off clocks, closing run, flow at c57e3d3)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -284,17 +284,17 @@ The port budgets below count from the mean clock arrival at the registers on por
      - Typical (1.20 V, 25 °C)
      - Fast (1.32 V, -40 °C)
    * - ``core_clk`` (236 registers)
-     - 2.995
-     - 1.920
-     - 1.328
+     - 2.986
+     - 1.914
+     - 1.324
    * - ``ctrl_clk`` (74 registers)
-     - 3.194
-     - 2.045
-     - 1.432
+     - 3.197
+     - 2.049
+     - 1.436
    * - ``sensor_clk`` (33 registers)
-     - 1.878
-     - 1.199
-     - 0.814
+     - 1.863
+     - 1.190
+     - 0.810
 
 Resets
 ------
@@ -466,7 +466,7 @@ All flops of the block are scan flops (``flow/scan_insert.tcl``), stitched into 
 No chain inverts its data.
 The first stage of a synchronizer sits next to its second stage on the chain.
 
-.. list-table:: Scan chains (closing run, flow at 5afab6b, as ``tests/scan/scan_shift.py`` traces the netlist)
+.. list-table:: Scan chains (closing run, flow at c57e3d3, as ``tests/scan/scan_shift.py`` traces the netlist)
    :header-rows: 1
    :widths: 12 24 16 24 24
 
@@ -541,27 +541,27 @@ The chains hold 7,349 flops in all.
 In the SoC, ``scan_mode`` and ``scan_en`` are tied or driven low in functional operation, as the models and ``mca.sdc`` assume.
 With ``scan_mode`` high the clock gates are open, the reset synchronizers are bypassed and the reset ports drive the flops directly.
 The three reset ports are therefore held high while the chains shift.
-The shift mode met setup and hold at all three corners in the closing run, with a worst hold slack of +0.049 ns at the fast corner.
+The shift mode met setup and hold at all three corners in the closing run, with a worst hold slack of +0.053 ns at the fast corner.
 The scan shift check of the project passed all eight chains of the closing-run netlist in simulation, with the resets held high and 100 ps from clock to output on each flop.
 No capture mode is constrained, and no test patterns or fault coverage were produced.
 
 What was run and what was not
 -----------------------------
 
-.. list-table:: Closing run (flow at 5afab6b)
+.. list-table:: Closing run (flow at c57e3d3)
    :header-rows: 1
    :widths: 28 72
 
    * - Item
      - State
    * - Sign-off
-     - SIGNOFF PASS, 30 checks passed, 4 not applicable (Closure, section Second closing run)
+     - SIGNOFF PASS, 30 checks passed, 4 not applicable, in the release run on the closing run's database (Closure, section Third closing run)
    * - Setup, slow corner, ``func``
-     - met, worst +0.085 ns (``tree_row`` to the minimum tree's ``group_sad_q``)
+     - met, worst +0.276 ns (``u_search.u_control.row_select[44]`` to an engine's ``sad[15]``)
    * - Hold, all corners and modes
-     - met, worst +0.049 ns at the fast corner
+     - met, worst +0.053 ns at the fast corner
    * - Electrical, every corner and mode
-     - no slew, capacitance or fanout limit exceeded (worst slew 0.887 ns against 0.9 ns)
+     - no slew, capacitance or fanout limit exceeded (worst slew 0.799 ns against 0.9 ns)
    * - Clock slew at register pins, typical corner
      - met, worst 54 ps against 150 ps
    * - DRC
@@ -573,7 +573,7 @@ What was run and what was not
    * - Metal density
      - not checked
    * - Project checks
-     - clock slew, utilization, power sources, scan shift, four-state reset and the views check pass; the clock trunk check fails (196 of 862 trunks with wires below Metal4 more than 5 um from a pin)
+     - clock slew, utilization, power sources, scan shift, four-state reset and the views check pass; the clock trunk check fails (125 of 864 trunks with wires below Metal4 more than 5 um from a pin)
 
 The open items and their figures are listed in ``signoff/pending``.
 
@@ -587,7 +587,7 @@ The SRAMs are macros of the kit and enter the checks through the views of the ki
 DRC and LVS check their pins and the metal around them, not their inside.
 Their timing comes from the Liberty files of the kit, whose fast view is at -55 °C against -40 °C for the standard cells.
 Power and IR drop were analysed at the typical corner only, where the SRAMs count by the energies of their Liberty views and draw their current at their abstract supply pins.
-The SRAM share of the power figure (5.11 mW of 71.4 mW in the closing run) and the drop inside the macros are estimates.
+The SRAM share of the power figure (5.11 mW of 71.5 mW in the closing run) and the drop inside the macros are estimates.
 
 Hand-off views
 --------------

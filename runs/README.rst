@@ -143,3 +143,39 @@ A record of each run's cause and fix is in the file named in the last column.
      - 0 (main rules); SIGNOFF PASS
      - 1,014,837
      - ``release_1_0.rst``
+   * - macro clock pins off the trunks by a copy of the driver, trunk guide cut (flow at c57e3d3), clock tree and routing stage from the second closing run's placement (scratch build)
+     - detailed route
+     - -0.276
+     - -0.893
+     - -0.122 (fast)
+     - 0
+     - not read; 126 of 863 trunks off Metal4 and Metal5 away from pins (160 wires)
+     - 1,012,406
+     - ``closure.rst``
+   * - the same routing stage's global routes, detailed route with 2.4 um gcells and the trunks' lower guides cut to 1 um (scratch build)
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 1 router marker; 98 of 863 trunks off Metal4 and Metal5 away from pins (197 wires)
+     -
+     - ``closure.rst``
+   * - third closing run: the above, four ECO rounds (flow at c57e3d3, fresh clone, one ``make signoff``)
+     - sign-off
+     - +0.276
+     - 0
+     - +0.053 (fast)
+     - 0
+     - 0 (main rules); 0 opens, 0 router markers; record failed on excepted endpoints (15,280 against 15,288)
+     - 1,014,783
+     - ``closure.rst``
+   * - release 1.1: ``signoff run --release`` on the third closing run's final database (``runs/signoff.csv`` renewed from it)
+     - release
+     - +0.276
+     - 0
+     - +0.053 (fast)
+     - 0
+     - 0 (main rules); SIGNOFF PASS
+     - 1,014,783
+     - ``release_1_1.rst``
