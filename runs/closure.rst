@@ -384,7 +384,7 @@ Record failed only on the excepted endpoints, which moved with the tree (15,280 
 
 Sign-off reads setup +0.276 ns at the slow corner (``u_search.u_control.row_select[44]`` to ``g_row[2].g_column[12].u_engine.sad[15]``) and hold +0.053 ns at the fast corner, the ECO's own figures.
 The worst slew is 0.799 ns against 0.9 ns, the worst register clock pin 54 ps at the typical corner, power 71.48 mW, IR drop 0.67% on VDD and 0.10% on VSS, and 58,055 placed cells.
-On sign-off's slow extraction, three endpoints lie within 0.3 ns of the period, in the two groups named under First closing run: ``sad[15]`` and ``sad[14]`` of ``g_row[2].g_column[12]`` from its select copy ``row_select[44]`` (+0.276 and +0.296 ns), and ``u_search.u_tree.group_sad_q[49]`` from ``tree_row[1]`` (+0.297 ns); neither group was changed.
+The flow's timer on sign-off's slow extraction, which reads the same worst slack, finds three endpoints within 0.3 ns of the period, in the two groups named under First closing run: ``sad[15]`` and ``sad[14]`` of ``g_row[2].g_column[12]`` from its select copy ``row_select[44]`` (+0.276 and +0.296 ns), and ``u_search.u_tree.group_sad_q[49]`` from ``tree_row[1]`` (+0.297 ns); neither group was changed.
 
 The trunk check on the final database: 125 of 864 trunks keep 148 wires below Metal4 more than 5 um from a pin, against 196 of 862 and 343 wires on the second closing run's; every trunk has the rule and no pin is over its transition.
 By ``scripts/trunk_stubs.py``, 121 of the 148 start within 2 um of a pin: 24 are under 5 um long, 43 are 5 to 7.2 um, 59 are 7.2 to 15 um and 22 are longer.
