@@ -4,11 +4,12 @@ SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 ROUTING_OVERLAY = $(MCA_ROOT)/build/overlay/grade_routing.tcl
 BACKEND_TCL = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/backend.tcl
 
-.PHONY: cts route eco finish gds
+.PHONY: cts route eco trunks finish gds
 
 cts: $(MCA_BUILD)/6_cts.odb
 route: $(MCA_BUILD)/7_route.odb
 eco: $(MCA_BUILD)/8_eco.odb
+trunks: $(MCA_BUILD)/8_trunks.odb
 finish: $(MCA_BUILD)/9_final.odb
 gds: $(MCA_BUILD)/9_final.gds
 
@@ -19,8 +20,10 @@ $(MCA_BUILD)/7_route.hash: $(MCA_BUILD)/6_cts.odb FORCE
 	$(call input_hash,$(MCA_BUILD)/6_cts.odb $(MCA_SDC) $(OVERLAY) $(ROUTING_OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/route.tcl)
 $(MCA_BUILD)/8_eco.hash: $(MCA_BUILD)/7_route.odb FORCE
 	$(call input_hash,$(MCA_BUILD)/7_route.odb $(MCA_BUILD)/7_route_slow.spef $(MCA_BUILD)/7_route_fast.spef $(MCA_SDC) $(OVERLAY) $(ROUTING_OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/eco.tcl)
-$(MCA_BUILD)/9_final.hash: $(MCA_BUILD)/8_eco.odb FORCE
-	$(call input_hash,$(MCA_BUILD)/8_eco.odb $(MCA_SDC) $(OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/finish.tcl)
+$(MCA_BUILD)/8_trunks.hash: $(MCA_BUILD)/8_eco.odb FORCE
+	$(call input_hash,$(MCA_BUILD)/8_eco.odb $(MCA_SDC) $(OVERLAY) $(ROUTING_OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/trunks.tcl)
+$(MCA_BUILD)/9_final.hash: $(MCA_BUILD)/8_trunks.odb FORCE
+	$(call input_hash,$(MCA_BUILD)/8_trunks.odb $(MCA_SDC) $(OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/finish.tcl)
 $(MCA_BUILD)/9_final.gds.hash: $(MCA_BUILD)/9_final.odb FORCE
 	$(call input_hash,$(MCA_BUILD)/9_final.def $(FLOW_DIR)/gds.py)
 
@@ -55,12 +58,44 @@ $(MCA_BUILD)/8_eco.odb: $(MCA_BUILD)/8_eco.hash
 	  if grep -q '^ECO converged' $$out.log; then break; fi; \
 	  last=$$out; \
 	done; \
-	if ! grep -q '^ECO converged' $$out.log; then echo "ECO: not converged after $(ECO_ROUNDS) rounds"; fi; \
+	if ! grep -q '^ECO converged' $$out.log; then echo "ECO: stopped after $(ECO_ROUNDS) rounds, none of which began with nothing to repair; the last round's own figures are above"; fi; \
 	cp $$last.odb $@ && cp $${last}_slow.spef $(MCA_BUILD)/8_eco_slow.spef && cp $${last}_fast.spef $(MCA_BUILD)/8_eco_fast.spef \
 	  && cat $(MCA_BUILD)/8_eco_round*.log > $(MCA_BUILD)/8_eco.log
 
+# TRUNK ACCESS
+# Trunks that the router still joins to their pins over Metal2 or Metal3
+# are routed again, every other net held (flow/trunks.tcl): each round's
+# access pass takes a group of them whose pin windows lie apart, and up to
+# four repair passes route the nets in its violations again. A round whose
+# repairs do not come clean is dropped and ends the loop, as does a round
+# with no trunk left; there are five rounds at most.
+TRUNK_ROUNDS = 5
+TRUNK_REPAIRS = 4
+
+$(MCA_BUILD)/8_trunks.odb: $(MCA_BUILD)/8_trunks.hash
+	rm -f $(MCA_BUILD)/8_trunks_round*
+	@last=$(MCA_BUILD)/8_eco; \
+	for round in $$(seq 1 $(TRUNK_ROUNDS)); do \
+	  out=$(MCA_BUILD)/8_trunks_round$$round; \
+	  MCA_TRUNK_PASS=access MCA_IN=$$last.odb MCA_OUT=$${out}_access.odb MCA_SDC=$(MCA_SDC) \
+	    $(OPENROAD) $(FLOW_DIR)/trunks.tcl > $${out}_access.log 2>&1 || { tail -20 $${out}_access.log; exit 1; }; \
+	  grep -h '^TRUNK' $${out}_access.log | sed "s/^/round $$round: /"; \
+	  if grep -q '^TRUNK access pass: 0 of' $${out}_access.log; then break; fi; \
+	  previous=$${out}_access; clean=0; \
+	  for repair in $$(seq 1 $(TRUNK_REPAIRS)); do \
+	    MCA_TRUNK_PASS=repair MCA_IN=$$previous.odb MCA_OUT=$${out}_repair$$repair.odb MCA_SDC=$(MCA_SDC) \
+	      $(OPENROAD) $(FLOW_DIR)/trunks.tcl > $${out}_repair$$repair.log 2>&1 || { tail -20 $${out}_repair$$repair.log; exit 1; }; \
+	    grep -h '^TRUNK' $${out}_repair$$repair.log | sed "s/^/round $$round repair $$repair: /"; \
+	    previous=$${out}_repair$$repair; \
+	    if grep -q '^TRUNK clean' $$previous.log; then clean=1; break; fi; \
+	  done; \
+	  if [ $$clean = 0 ]; then echo "TRUNK round $$round: repairs not clean, round dropped"; break; fi; \
+	  last=$$previous; \
+	done; \
+	cp $$last.odb $@ && cat $(MCA_BUILD)/8_trunks_round*.log > $(MCA_BUILD)/8_trunks.log
+
 $(MCA_BUILD)/9_final.odb: $(MCA_BUILD)/9_final.hash
-	$(call backend_stage,finish.tcl,$(MCA_BUILD)/8_eco.odb)
+	$(call backend_stage,finish.tcl,$(MCA_BUILD)/8_trunks.odb)
 
 # GDS
 # KLayout streams the DEF with the kit's layer map and merges the standard

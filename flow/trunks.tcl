@@ -1,0 +1,521 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/backend.tcl
+load_design $::env(MCA_IN)
+source $::env(MCA_ROOT)/build/overlay/grade_routing.tcl
+set_routing_layers -signal Metal2-Metal5 -clock [join $::grade_trunk_layers -]
+set stem [file rootname $::env(MCA_OUT)]
+set block [ord::get_db_block]
+
+# TRUNK ACCESS
+# The detailed router joins a trunk's pin to a trunk wire a few micrometres
+# away on Metal2 or Metal3 rather than through two more vias: a wire off its
+# guide costs it only twice its length. In the access pass, each trunk that
+# still has such a wire after the ECO is routed again, with every other net
+# held and Metal1 to Metal3 closed to it outside a window around each of its
+# pins. The window is smaller than the 5 um that the trunk check allows.
+# Against held neighbours a few of the new pin stacks cannot keep their
+# spacing. The repair pass, a session of its own, since the router keeps
+# its nets from one run to the next, routes those neighbours again around
+# the new trunks, with every other net held.
+set pass $::env(MCA_TRUNK_PASS)
+set window_um 1.6
+set window_margin_um 2.0
+set access_layers {Metal1 Metal2 Metal3}
+
+proc trunk_rule_nets { } {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if { $rule != "NULL" && [$rule getName] == $::grade_trunk_rule } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Calls body with shape set to each shape of the wire.
+proc foreach_wire_shape { wire shape_var body } {
+  upvar 1 $shape_var shape
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set item [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $item] } {
+      set shape [odb::dbWirePathShape_shape_get $item]
+      uplevel 1 $body
+    }
+  }
+  odb::delete_dbWirePathShape $item
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $paths
+}
+
+proc net_pin_boxes { net } {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# Wire shapes on Metal1 to Metal3 that do not lie wholly within reach of a
+# pin of the same net, as the trunk check counts them.
+proc detour_count { net reach_um } {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return 0
+  }
+  set reach [ord::microns_to_dbu $reach_um]
+  set pins [net_pin_boxes $net]
+  set count 0
+  foreach_wire_shape $wire shape {
+    if { ![$shape isVia] && [[$shape getTechLayer] getName] in $::access_layers } {
+      set box [$shape getBox]
+      set near 0
+      foreach pin $pins {
+        lassign $pin x0 y0 x1 y1
+        if { [$box xMin] >= $x0 - $reach && [$box xMax] <= $x1 + $reach
+             && [$box yMin] >= $y0 - $reach && [$box yMax] <= $y1 + $reach } {
+          set near 1
+          break
+        }
+      }
+      if { !$near } {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# The guides of the given trunks below Metal4 are cut to the given reach
+# around their pins, as tighten_trunk_guides does for every trunk.
+proc cut_guides { nets reach } {
+  set distance [ord::microns_to_dbu $reach]
+  set cut 0
+  foreach net $nets {
+    set pins [net_pin_boxes $net]
+    set access {}
+    foreach guide [$net getGuides] {
+      if { [[$guide getLayer] getName] ni {Metal1 Metal2 Metal3} } {
+        continue
+      }
+      set box [$guide getBox]
+      set overlaps 0
+      foreach pin $pins {
+        lassign $pin x0 y0 x1 y1
+        if { $x1 < [$box xMin] || $x0 > [$box xMax] || $y1 < [$box yMin] || $y0 > [$box yMax] } {
+          continue
+        }
+        lappend access [list [$guide getLayer] [$guide getViaLayer] [$guide isConnectedToTerm] \
+          [expr {$x0 - $distance}] [expr {$y0 - $distance}] [expr {$x1 + $distance}] [expr {$y1 + $distance}]]
+        set overlaps 1
+      }
+      if { $overlaps } {
+        odb::dbGuide_destroy $guide
+        incr cut
+      }
+    }
+    foreach entry [lsort -unique $access] {
+      lassign $entry layer via term x0 y0 x1 y1
+      set guide [odb::dbGuide_create $net $layer $via [odb::Rect x $x0 $y0 $x1 $y1] 0]
+      $guide setIsConnectedToTerm $term
+    }
+  }
+  puts "TRUNK $cut guides below Metal4 on [llength $nets] trunks cut to [format %g $reach] um around the pins"
+}
+
+
+# HOLDING NETS
+# The router routes no special net, and reads its special wires as fixed
+# shapes. Each held net gets its wires as special wires for the run, and
+# its own wire is detached meanwhile, since the router destroys the wire of
+# every net that it writes back, special or not. It also reads the guides
+# of every net and stops on those of a net that it does not route, so a
+# held net's guides are cleared: no later stage routes.
+# The wire path iterator hides the router's minimum-area patches, which
+# the held nets must keep too, so they are read from a DEF of the database:
+# each is a RECT at a point of a net's routing.
+proc read_patches { } {
+  global patches
+  array unset patches
+  set def [file rootname $::env(MCA_OUT)].patches.def
+  write_def $def
+  set file [open $def]
+  set in_nets 0
+  set net ""
+  set count 0
+  while { [gets $file line] >= 0 } {
+    if { !$in_nets } {
+      if { [string match "NETS *" $line] } {
+        set in_nets 1
+      }
+      continue
+    }
+    if { [string match "END NETS*" $line] } {
+      break
+    }
+    if { [regexp {^\s*- (\S+)} $line -> name] } {
+      set net $name
+    }
+    if { [string first RECT $line] >= 0 } {
+      if { ![regexp {(\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x0 y0 x1 y1] } {
+        puts "ERROR: unparsed patch in $def: $line"
+        exit 1
+      }
+      lappend patches($net) [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+      incr count
+    }
+  }
+  close $file
+  file delete $def
+  puts "TRUNK $count patches read"
+}
+
+proc hold_nets { routed } {
+  global held patches
+  read_patches
+  set tech [ord::get_db_tech]
+  array set routing {}
+  foreach net $routed {
+    set routing([$net getName]) 1
+  }
+  set shapes 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [info exists routing([$net getName])] } {
+      continue
+    }
+    set wire [$net getWire]
+    set swire NULL
+    # Nets without wires, such as unused outputs, are held too.
+    if { $wire != "NULL" } {
+      set swire [odb::dbSWire_create $net ROUTED]
+      foreach_wire_shape $wire shape {
+        set box [$shape getBox]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via == "NULL" } {
+            set via [$shape getVia]
+          }
+          set origin [$via getBBox]
+          odb::dbSBox_create $swire $via [expr {[$box xMin] - [$origin xMin]}] [expr {[$box yMin] - [$origin yMin]}] NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+        incr shapes
+      }
+      $wire detach
+    }
+    if { [info exists patches([$net getName])] } {
+      if { $swire == "NULL" } {
+        set swire [odb::dbSWire_create $net ROUTED]
+      }
+      foreach patch $patches([$net getName]) {
+        lassign $patch layer x0 y0 x1 y1
+        odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+        incr shapes
+      }
+    }
+    $net setSpecial
+    $net clearGuides
+    lappend held [list $net $wire $swire]
+  }
+  puts "TRUNK [llength $held] nets held with $shapes shapes"
+}
+
+proc release_nets { } {
+  global held
+  foreach entry $held {
+    lassign $entry net wire swire
+    if { $swire != "NULL" } {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if { $wire != "NULL" } {
+      $wire attach $net
+    }
+  }
+  set held {}
+}
+
+# Routes the given nets from new global routes, every other net held. Pin
+# access is the database's own, from the last routing: the router computes
+# none for pins of held nets, and writing back the access points of the
+# routed nets' cells then stops on them (DRT-0300).
+proc route_alone { nets report end_iteration args } {
+  global held
+  set held {}
+  hold_nets $nets
+  foreach net $nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -allow_congestion
+  set trunks {}
+  foreach net $nets {
+    set rule [$net getNonDefaultRule]
+    if { $rule != "NULL" && [$rule getName] == $::grade_trunk_rule } {
+      lappend trunks $net
+    }
+  }
+  cut_guides $trunks 2.4
+  set obstructions [uplevel 1 $args]
+  detailed_route -output_drc $report -droute_end_iter $end_iteration -no_pin_access -verbose 1
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  release_nets
+}
+
+# Names of the nets in a report of the router's violations, each with the
+# names of the other nets in the same violations.
+proc violations { report } {
+  set result {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      set nets {}
+      # Net names keep their escapes: the report is not a Tcl list.
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if { [regexp {^net:(.*)$} $source -> name] } {
+          lappend nets $name
+        }
+      }
+      lappend result $nets
+    }
+  }
+  close $file
+  return $result
+}
+
+# ACCESS WINDOWS
+# Metal1 to Metal3 are obstructed over the die except in a window around
+# each pin of the given nets: the free x intervals of each horizontal slab
+# between window edges, with equal neighbouring slabs merged.
+proc access_obstructions { nets reach_um } {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach_um]
+  set windows {}
+  foreach net $nets {
+    foreach pin [net_pin_boxes $net] {
+      lassign $pin x0 y0 x1 y1
+      lappend windows [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+    }
+  }
+  set die [$block getDieArea]
+  set ys [list [$die yMin] [$die yMax]]
+  foreach w $windows {
+    lappend ys [lindex $w 1] [lindex $w 3]
+  }
+  set ys [lsort -integer -unique $ys]
+  set rects {}
+  set open_free ""
+  set open_y 0
+  for { set i 0 } { $i + 1 < [llength $ys] } { incr i } {
+    set y0 [lindex $ys $i]
+    set y1 [lindex $ys [expr {$i + 1}]]
+    set cuts {}
+    foreach w $windows {
+      lassign $w wx0 wy0 wx1 wy1
+      if { $wy0 < $y1 && $wy1 > $y0 } {
+        lappend cuts [list $wx0 $wx1]
+      }
+    }
+    set free {}
+    set x [$die xMin]
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut cx0 cx1
+      if { $cx0 > $x } {
+        lappend free [list $x $cx0]
+      }
+      set x [expr {max($x, $cx1)}]
+    }
+    if { $x < [$die xMax] } {
+      lappend free [list $x [$die xMax]]
+    }
+    if { $free ne $open_free } {
+      foreach interval $open_free {
+        lappend rects [list [lindex $interval 0] $open_y [lindex $interval 1] $y0]
+      }
+      set open_free $free
+      set open_y $y0
+    }
+  }
+  foreach interval $open_free {
+    lappend rects [list [lindex $interval 0] $open_y [lindex $interval 1] [$die yMax]]
+  }
+  set obstructions {}
+  foreach name $::access_layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    foreach rect $rects {
+      lassign $rect x0 y0 x1 y1
+      lappend obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+    }
+  }
+  puts "TRUNK [llength $windows] pin windows of [format %g $reach_um] um, [llength $obstructions] obstructions on [join $::access_layers {, }]"
+  return $obstructions
+}
+
+proc report_detours { label } {
+  set trunks 0
+  set wires 0
+  set open 0
+  foreach net [trunk_rule_nets] {
+    if { [$net getWire] == "NULL" } {
+      incr open
+      continue
+    }
+    set count [detour_count $net 5.0]
+    if { $count > 0 } {
+      incr trunks
+      incr wires $count
+    }
+  }
+  puts "TRUNK $label: $trunks trunks with $wires wires below Metal4 more than 5 um from a pin, $open unrouted"
+  return [expr {$trunks + $open}]
+}
+
+# GROUPS
+# The obstructions hold for every net that a pass routes, so one trunk could
+# run on Metal3 through the window of another's pin. A pass therefore routes
+# only trunks whose windows, widened by a margin, meet no window of another
+# trunk in the same pass, taken in name order; the rest wait for the next.
+proc window_boxes { net reach_um } {
+  set reach [ord::microns_to_dbu $reach_um]
+  set boxes {}
+  foreach pin [net_pin_boxes $net] {
+    lassign $pin x0 y0 x1 y1
+    lappend boxes [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+  }
+  return $boxes
+}
+
+proc independent_group { nets reach_um } {
+  set group {}
+  set taken {}
+  foreach net [lsort -command { apply {{a b} {string compare [$a getName] [$b getName]}} } $nets] {
+    set boxes [window_boxes $net $reach_um]
+    set free 1
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      foreach other $taken {
+        lassign $other ox0 oy0 ox1 oy1
+        if { $x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1 } {
+          set free 0
+          break
+        }
+      }
+      if { !$free } {
+        break
+      }
+    }
+    if { $free } {
+      lappend group $net
+      set taken [concat $taken $boxes]
+    }
+  }
+  return $group
+}
+
+if { $pass == "access" } {
+  set targets {}
+  foreach net [trunk_rule_nets] {
+    if { [detour_count $net 5.0] > 0 } {
+      lappend targets $net
+    }
+  }
+  report_detours "before the access pass"
+  set group [independent_group $targets [expr {$window_um + $window_margin_um}]]
+  set file [open $stem.targets w]
+  foreach net $group {
+    puts $file [$net getName]
+  }
+  close $file
+  puts "TRUNK access pass: [llength $group] of [llength $targets] trunks routed again"
+  if { [llength $group] > 0 } {
+    # A violation that the access pass cannot repair against held
+    # neighbours stays to its last iteration, so the pass ends early.
+    route_alone $group $stem.drc.rpt 24 access_obstructions $group $window_um
+  } else {
+    close [open $stem.drc.rpt w]
+  }
+  report_detours "access pass"
+  puts "TRUNK access pass: [llength [violations $stem.drc.rpt]] violations"
+  write_db $::env(MCA_OUT)
+  exit 0
+}
+
+# REPAIR PASS
+# The nets that share a violation with a rerouted trunk are routed again,
+# with no obstruction; so is a rerouted trunk whose violations are all with
+# other rerouted trunks. The pass repeats on its own violations, and a
+# round whose repairs do not come clean is dropped (flow/backend.mk). A
+# violation against a held net stays to the router's last iteration, and
+# the next repair releases that net, so a pass ends early too.
+set before [file rootname $::env(MCA_IN)]
+set file [open $before.targets]
+set names [string trim [read $file]]
+close $file
+array set rerouted {}
+foreach name [split $names \n] {
+  set rerouted($name) 1
+}
+set file [open $stem.targets w]
+puts $file $names
+close $file
+
+array set repair {}
+foreach nets [violations $before.drc.rpt] {
+  set others {}
+  foreach name $nets {
+    if { ![info exists rerouted($name)] } {
+      lappend others $name
+    }
+  }
+  if { [llength $others] == 0 } {
+    set others [lrange $nets end end]
+  }
+  foreach name $others {
+    set repair($name) 1
+  }
+}
+set nets {}
+foreach name [lsort [array names repair]] {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    puts "ERROR: no net $name"
+    exit 1
+  }
+  lappend nets $net
+}
+puts "TRUNK repair pass: [llength [violations $before.drc.rpt]] violations, [llength $nets] nets routed again"
+set unrouted 0
+if { [llength $nets] > 0 } {
+  route_alone $nets $stem.drc.rpt 24 list
+  foreach net $nets {
+    if { [$net getWire] == "NULL" } {
+      incr unrouted
+    }
+  }
+} else {
+  close [open $stem.drc.rpt w]
+}
+set left [llength [violations $stem.drc.rpt]]
+puts "TRUNK repair pass: $left violations, $unrouted of the nets unrouted"
+if { $left == 0 && $unrouted == 0 } {
+  puts "TRUNK clean"
+}
+report_detours "repair pass"
+
+check_antennas -report_file $stem.antenna.rpt
+global_connect
+write_db $::env(MCA_OUT)
