@@ -143,7 +143,8 @@ proc cut_guides { nets reach } {
 # held net's guides are cleared: no later stage routes.
 # The wire path iterator hides the router's minimum-area patches, which
 # the held nets must keep too, so they are read from a DEF of the database:
-# each is a RECT at a point of a net's routing.
+# each is a RECT at a point of a net's routing, after its layer and, on a
+# trunk near its pins, TAPER.
 proc read_patches { } {
   global patches
   array unset patches
@@ -167,7 +168,8 @@ proc read_patches { } {
       set net $name
     }
     if { [string first RECT $line] >= 0 } {
-      if { ![regexp {(\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x0 y0 x1 y1] } {
+      if { ![regexp {(?:NEW|ROUTED|FIXED|COVER) (\S+)[^(]*\( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x0 y0 x1 y1]
+           || [[ord::get_db_tech] findLayer $layer] == "NULL" } {
         puts "ERROR: unparsed patch in $def: $line"
         exit 1
       }
