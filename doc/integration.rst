@@ -6,8 +6,9 @@ It holds 58,055 placed standard cells (closing run) around eight RM_IHPSG13_1P_5
 These notes are for the SoC team that places the block.
 Ports, registers and protocols are in the Rebab-MCA interface, and the arithmetic and schedule in the Rebab-MCA specification.
 
-The sign-off command passes on the block (SIGNOFF PASS), and the project's clock trunk check is still open (see What was run and what was not).
-Figures marked "closing run" below come from the third closing run (Closure, section Third closing run), built from a fresh clone of c57e3d3 with one ``make signoff``, from its final database, its sign-off report and the views written from it; pins, scan chains and the feed points are the same as in the second closing run.
+The sign-off command passes on the block (SIGNOFF PASS), and so does every check of the project, the clock trunk check among them (see What was run and what was not).
+Figures marked "closing run" below come from the trunk access run (Closure, section Trunk access run): the third closing run's build, from a fresh clone of c57e3d3, with the trunk access stage of 5c0e331 run after its ECO, and from its final database, its sign-off report and the views written from it.
+The stage rerouted clock trunks only, so the netlist, the pins, the scan chains and the feed points are those of the third closing run.
 
 Outline
 -------
@@ -191,11 +192,11 @@ Sign-off analyses the static drop at the typical corner (1.20 V, 25 °C), with t
    * - VDD
      - 0.67% (8.1 mV)
      - 2.33% (about 27.9 mV)
-     - closing run (flow at c57e3d3), sign-off ir
+     - closing run (flow at 5c0e331), sign-off ir
    * - VSS
      - 0.10% (1.2 mV)
      - 2.90% (about 34.8 mV)
-     - closing run (flow at c57e3d3), sign-off ir
+     - closing run (flow at 5c0e331), sign-off ir
 
 The budget is 3% of the supply per rail (``ir_drop_pct`` in ``signoff/mca.limits.toml``).
 The static drop of the SoC grid from its supply to the feed points has to stay within the share left above.
@@ -248,7 +249,7 @@ The hand-off SDC propagates all three clocks, and the timing models carry the in
 The SoC times the block with propagated clocks and balances its clock tree against these figures.
 Min and max span the clock arrivals inside the block, and both include the grade derates (see Timing).
 
-.. list-table:: Insertion delay, rising edge, ns (closing-run timing models ``mca_slow.lib`` and ``mca_fast.lib``, flow at c57e3d3)
+.. list-table:: Insertion delay, rising edge, ns (closing-run timing models ``mca_slow.lib`` and ``mca_fast.lib``, flow at 5c0e331)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -258,24 +259,24 @@ Min and max span the clock arrivals inside the block, and both include the grade
      - Fast, min
      - Fast, max
    * - ``core_clk``
-     - 1.277
-     - 3.485
-     - 0.584
-     - 1.587
+     - 1.279
+     - 3.489
+     - 0.585
+     - 1.591
    * - ``ctrl_clk``
      - 2.742
      - 3.184
      - 1.250
-     - 1.461
+     - 1.462
    * - ``sensor_clk``
      - 1.499
      - 1.791
-     - 0.667
-     - 0.801
+     - 0.668
+     - 0.808
 
 The port budgets below count from the mean clock arrival at the registers on port paths.
 
-.. list-table:: Mean arrival at the port registers, ns (sign-off clocks, closing run, flow at c57e3d3)
+.. list-table:: Mean arrival at the port registers, ns (sign-off clocks, closing run, flow at 5c0e331)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -284,17 +285,17 @@ The port budgets below count from the mean clock arrival at the registers on por
      - Typical (1.20 V, 25 °C)
      - Fast (1.32 V, -40 °C)
    * - ``core_clk`` (236 registers)
-     - 2.986
-     - 1.914
-     - 1.324
+     - 2.990
+     - 1.918
+     - 1.328
    * - ``ctrl_clk`` (74 registers)
      - 3.197
      - 2.049
      - 1.436
    * - ``sensor_clk`` (33 registers)
-     - 1.863
-     - 1.190
-     - 0.810
+     - 1.865
+     - 1.192
+     - 0.811
 
 Resets
 ------
@@ -466,7 +467,7 @@ All flops of the block are scan flops (``flow/scan_insert.tcl``), stitched into 
 No chain inverts its data.
 The first stage of a synchronizer sits next to its second stage on the chain.
 
-.. list-table:: Scan chains (closing run, flow at c57e3d3, as ``tests/scan/scan_shift.py`` traces the netlist)
+.. list-table:: Scan chains (closing run, flow at 5c0e331, as ``tests/scan/scan_shift.py`` traces the netlist)
    :header-rows: 1
    :widths: 12 24 16 24 24
 
@@ -541,29 +542,29 @@ The chains hold 7,349 flops in all.
 In the SoC, ``scan_mode`` and ``scan_en`` are tied or driven low in functional operation, as the models and ``mca.sdc`` assume.
 With ``scan_mode`` high the clock gates are open, the reset synchronizers are bypassed and the reset ports drive the flops directly.
 The three reset ports are therefore held high while the chains shift.
-The shift mode met setup and hold at all three corners in the closing run, with a worst hold slack of +0.053 ns at the fast corner.
+The shift mode met setup and hold at all three corners in the closing run, with a worst hold slack of +0.054 ns at the fast corner.
 The scan shift check of the project passed all eight chains of the closing-run netlist in simulation, with the resets held high and 100 ps from clock to output on each flop.
 No capture mode is constrained, and no test patterns or fault coverage were produced.
 
 What was run and what was not
 -----------------------------
 
-.. list-table:: Closing run (flow at c57e3d3)
+.. list-table:: Closing run (flow at 5c0e331)
    :header-rows: 1
    :widths: 28 72
 
    * - Item
      - State
    * - Sign-off
-     - SIGNOFF PASS, 30 checks passed, 4 not applicable, in the release run on the closing run's database (Closure, section Third closing run)
+     - SIGNOFF PASS, 30 checks passed, 4 not applicable, in ``make signoff`` on the closing run's database (Closure, section Trunk access run)
    * - Setup, slow corner, ``func``
-     - met, worst +0.276 ns (``u_search.u_control.row_select[44]`` to an engine's ``sad[15]``)
+     - met, worst +0.272 ns (``u_search.u_control.row_select[44]`` to an engine's ``sad[15]``)
    * - Hold, all corners and modes
-     - met, worst +0.053 ns at the fast corner
+     - met, worst +0.054 ns at the fast corner
    * - Electrical, every corner and mode
      - no slew, capacitance or fanout limit exceeded (worst slew 0.799 ns against 0.9 ns)
    * - Clock slew at register pins, typical corner
-     - met, worst 54 ps against 150 ps
+     - met, worst 53.6 ps against 150 ps
    * - DRC
      - the main rule set of the kit (590 KLayout rules) clean, the extra rule set not run
    * - LVS
@@ -573,9 +574,9 @@ What was run and what was not
    * - Metal density
      - not checked
    * - Project checks
-     - clock slew, utilization, power sources, scan shift, four-state reset and the views check pass; the clock trunk check fails (125 of 864 trunks with wires below Metal4 more than 5 um from a pin)
+     - clock slew, trunks, utilization, power sources, scan shift, four-state reset and the views check pass; all 864 clock trunks are on Metal4 and Metal5 at the doubled rule, below Metal4 only within 5 um of their pins
 
-The open items and their figures are listed in ``signoff/pending``.
+Nothing is open in the sign-off or in the project's checks. Three endpoints lie within 0.3 ns of the period (Closure, section Trunk access run).
 
 The extra DRC rule set of the kit is left out (``decks.extra_rules = false`` in ``signoff/mca.toml``), as a release run of a design over 10,000 cells does.
 On an earlier database of this die two of its six parts had not finished after 1 h 54 min (First full pass, section Pass 1).

@@ -179,3 +179,21 @@ A record of each run's cause and fix is in the file named in the last column.
      - 0 (main rules); SIGNOFF PASS
      - 1,014,783
      - ``release_1_1.rst``
+   * - trunk access stage, windows of 3.5 um around the pins of all 125 trunks at once, on the third closing run's ECO database (scratch build)
+     - trunk stage
+     -
+     -
+     -
+     -
+     - 5 router violations left against held neighbours; 25 of 864 trunks off Metal4 and Metal5 away from pins (34 wires)
+     -
+     - ``closure.rst``
+   * - trunk access run: the third closing run's build moved to 5c0e331 (trunk access stage in groups, 1.6 um windows, repair passes), ``make signoff`` from the stage on
+     - sign-off
+     - +0.272
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0 (main rules); 0 opens, 0 router violations; SIGNOFF PASS; 0 of 864 trunks off Metal4 and Metal5 away from pins
+     - 1,014,783
+     - ``closure.rst``

@@ -195,7 +195,46 @@ At the routing stage of the third closing run, 160 such wires remained on 126 of
 
 A fourth attempt tested the gcell size (scratch build, the third closing run's global routes, detailed route only): the router's gcell grid set to 2.4 um, with the trunks' lower guides cut to 1 um around the pins.
 Trunks with such wires fell from 126 to 98 of 863, but the wires rose from 160 to 197, 109 of them under 5 um and 143 more than 2 um from any pin, jogs between Metal4 pieces, and one routing violation was left; it is not in the flow.
-The item stays open after four attempts (register clock pins off the trunks; guide cut; SRAM clock pins off the trunks; gcell size); each removed a cause the router's lines or source named, and what remains is the router's own trade-off between a guide and a via.
+After these four attempts (register clock pins off the trunks; guide cut; SRAM clock pins off the trunks; gcell size) what remained was the router's own trade-off between a guide and a via, which no option of the router changes.
+
+The fifth attempt takes that choice away from the router (5c0e331, ``flow/trunks.tcl``, a stage after the ECO).
+Each trunk that still has such a wire is routed again with every other net held, and Metal1 to Metal3 obstructed except in a window around each of its pins, so the router must go up to Metal4 inside the window.
+The held nets are made special for the run, with their wires, and the router's minimum-area patches, as special wires; the router then reads them as fixed shapes and routes only the trunks.
+Building it met these tool behaviours, each read in the router's source or seen in its lines:
+
+* The router destroys the wire of every net with a wire when it writes back, special or not (``io::Writer::updateDb``), so a held net's own wire is detached during the run and attached again after it.
+* It reads the guides of every net and stops on those of a net that it does not route (``DRT-0218``), so the held nets' guides are cleared; no later stage routes.
+* With its own pin access it stops on writing back the access points of held pins on the rerouted trunks' cells (``DRT-0300``); ``-no_pin_access`` uses the database's access points, from the last routing.
+* A second ``detailed_route`` in the same session, after nets changed between special and not, stops with ``DRT-0053``; each pass is a session of its own.
+* The wire path iterator hides the minimum-area patches (``dbWirePathItr`` skips ``RECT``), about 96,000 of them; they are read from a DEF of the database, where a trunk's patches follow ``TAPER``.
+
+Windows of 3.5 um around every pin of all 125 trunks at once left 25 trunks with 34 such wires, each within a window: a Metal3 wire between two pins of one trunk whose windows merged, or through the window of another trunk's pin.
+So the windows are 1.6 um, under which two pins' windows merge only less than 3.2 um apart and a wire between them stays within the 5 um allowance, and each access pass routes only trunks whose windows, widened by 2 um, meet no other's; the rest wait for the next round.
+Against held neighbours some new pin stacks could not keep their spacing (19 violations after the first access pass); each repair pass routes the nets in the last pass's violations again with no obstruction, and repeats until none is left.
+On the third closing run's ECO database, rounds of 93, 23, 8 and 2 trunks took the count to 0 in 14 minutes:
+
+.. code-block:: text
+
+   round 1: TRUNK before the access pass: 125 trunks with 148 wires below Metal4 more than 5 um from a pin, 0 unrouted
+   round 1: TRUNK access pass: 93 of 125 trunks routed again
+   round 1: TRUNK 494 pin windows of 1.6 um, 5874 obstructions on Metal1, Metal2, Metal3
+   round 1: TRUNK access pass: 33 trunks with 37 wires below Metal4 more than 5 um from a pin, 0 unrouted
+   round 1: TRUNK access pass: 19 violations
+   round 1 repair 1: TRUNK repair pass: 19 violations, 14 nets routed again
+   round 1 repair 1: TRUNK repair pass: 4 violations, 0 of the nets unrouted
+   round 1 repair 2: TRUNK repair pass: 4 violations, 5 nets routed again
+   round 1 repair 2: TRUNK repair pass: 0 violations, 0 of the nets unrouted
+   round 2: TRUNK access pass: 23 of 33 trunks routed again
+   round 2: TRUNK access pass: 10 trunks with 12 wires below Metal4 more than 5 um from a pin, 0 unrouted
+   round 2 repair 1: TRUNK repair pass: 0 violations, 0 of the nets unrouted
+   round 3: TRUNK access pass: 8 of 10 trunks routed again
+   round 3: TRUNK access pass: 2 trunks with 2 wires below Metal4 more than 5 um from a pin, 0 unrouted
+   round 4: TRUNK access pass: 2 of 2 trunks routed again
+   round 4: TRUNK access pass: 0 trunks with 0 wires below Metal4 more than 5 um from a pin, 0 unrouted
+   round 4 repair 1: TRUNK repair pass: 0 violations, 0 of the nets unrouted
+
+The repair passes found no antenna violation (``check_antennas``, 0 nets).
+The trunk check then passes on the final database (section Trunk access run).
 
 First closing run
 -----------------
@@ -473,3 +512,76 @@ Not done or not run in this pass:
   Its message ``not converged`` means that no round began with nothing to repair, and the loop has no round left to confirm the last one.
 * The kit's extra DRC rules and metal density, as before.
 * ``ECO N nets changed`` counts only nets that still had wires after the repair, so the counts above can miss nets whose wires the incremental global route had already removed.
+
+Trunk access run
+----------------
+
+The trunk access stage ran on the third closing run's own build (the fresh clone of c57e3d3 and its build folder): the clone moved to 5c0e331 and ran ``make signoff`` on 8 back-end threads.
+The stages up to the ECO have the same inputs at both commits, so they were taken from the third closing run by their content hashes; the trunk stage and everything after it ran at 5c0e331.
+This is not one uninterrupted ``make signoff`` from a fresh clone; that run is under Fourth closing run.
+
+.. code-block:: text
+
+   round 4: TRUNK access pass: 0 trunks with 0 wires below Metal4 more than 5 um from a pin, 0 unrouted
+   STAGE finish cells 58055 cell_area_um2 1014783 macro_area_um2 1393352 utilization_pct 60.4
+   TIMING finish slow setup_wns 0.272 setup_tns 0.000 hold_wns 0.236 hold_tns 0.000
+   TIMING finish fast setup_wns 2.962 setup_tns 0.000 hold_wns 0.054 hold_tns 0.000
+   TIMING finish limit_violations 0
+   PASS  antenna      1 of 1 items passed, 402 s
+   PASS  lvs          11 of 11 items passed, 1004 s
+   PASS  routing      6 of 6 items passed, 1090 s
+   PASS  drc          3 of 3 items passed, 1169 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mca: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  clock_slew
+   PASS  trunks
+   PASS  utilization
+   PASS  power_sources
+   PASS  scan_shift
+   PASS  fourstate
+   check_views: PASS
+
+The trunk check (``build/own/trunks.log``):
+
+.. code-block:: text
+
+   clock nets 2318, trunks 864, last stage 1454
+   trunk wires: 5239 segments on Metal4 and Metal5; allowed below: 13125 vias, 6225 patches, 2127 segments within 5 um of a pin; 0 segments elsewhere, on 0 trunks; 0 trunks unrouted
+   doubled rule (Metal4 0.4/0.42 um, Metal5 0.4/0.42 um): 864 trunks with mca_clock_trunk, 0 routed with wide wires only, 0 with neither
+   transitions at slow, modes func and shift, parasitics from slow_1p08V_125C.spef: 194106 pins, 0 data pins over 0.9 ns, 0 clock pins over 0.45 ns
+   check_trunks: PASS
+
+Sign-off reads setup +0.272 ns at the slow corner and hold +0.054 ns at the fast corner (+0.276 and +0.053 ns before the stage), worst slew 0.799 ns, the worst register clock pin 53.6 ps at the typical corner, power 71.48 mW and IR drop 0.67% on VDD and 0.10% on VSS; routing has 0 opens, 0 shorts and 0 violations, and DRC (main rules), LVS and antenna pass.
+The rerouted trunks moved the clock arrivals by a few picoseconds: 4 ps of setup and 1 ps of hold.
+Record passed against the figures renewed from the third closing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third closing run (c57e3d3)
+     - Trunk access run (5c0e331)
+   * - Trunks with wires below Metal4 more than 5 um from a pin
+     - 125 of 864 (148 wires)
+     - 0 of 864
+   * - Setup WNS, slow corner
+     - +0.276 ns
+     - +0.272 ns
+   * - Hold WNS, fast corner
+     - +0.053 ns
+     - +0.054 ns
+   * - Slew and capacitance misses
+     - 0
+     - 0
+   * - Register clock pins, typical corner
+     - worst 54 ps
+     - worst 53.6 ps
+   * - Power, workload, typical corner
+     - 71.48 mW
+     - 71.48 mW
+   * - IR drop VDD / VSS
+     - 0.67% / 0.10%
+     - 0.67% / 0.10%
+   * - Placed cells
+     - 58,055
+     - 58,055
