@@ -556,7 +556,7 @@ What was run and what was not
    * - Item
      - State
    * - Sign-off
-     - SIGNOFF PASS, 30 checks passed, 4 not applicable, in ``make signoff`` on the closing run's database (Closure, section Trunk access run)
+     - SIGNOFF PASS, 30 checks passed, 4 not applicable, in ``make signoff`` and in the release run on the closing run's database (Closure, section Trunk access run; release 1.2)
    * - Setup, slow corner, ``func``
      - met, worst +0.272 ns (``u_search.u_control.row_select[44]`` to an engine's ``sad[15]``)
    * - Hold, all corners and modes

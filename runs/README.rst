@@ -197,3 +197,12 @@ A record of each run's cause and fix is in the file named in the last column.
      - 0 (main rules); 0 opens, 0 router violations; SIGNOFF PASS; 0 of 864 trunks off Metal4 and Metal5 away from pins
      - 1,014,783
      - ``closure.rst``
+   * - release 1.2: ``signoff run --release`` on the trunk access run's final database (at 9562b64)
+     - release
+     - +0.272
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0 (main rules); SIGNOFF PASS
+     - 1,014,783
+     - ``release_1_2.rst``
