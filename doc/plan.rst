@@ -411,7 +411,7 @@ A longer wire there is routing rather than access.
 
 The detailed router does not hold to that by itself: it widens guides to whole 7.2 um gcells and charges a wire outside them only twice its length, so it joins a pin to a trunk wire a few micrometres away on Metal3 rather than through two more vias.
 The trunk access stage (``flow/trunks.tcl``, after the ECO) therefore routes each trunk that still has such a wire again, with every other net held as fixed shapes and Metal1 to Metal3 obstructed except in a window of 1.6 um around each of the trunk's pins.
-Two windows of one trunk merge only where their pins lie less than 3.2 um apart, so a Metal3 wire from one pin to the other stays within the 5 um allowance.
+Two windows of one trunk merge only where their pins lie less than 3.2 um apart, so a Metal3 wire from one pin to the other is short enough for the 5 um allowance; the trunk check confirms it on the final database.
 Windows of different trunks must not meet, or one trunk could run through another's window: each access pass takes only trunks whose windows, widened by 2 um, lie apart, and the stage repeats for the rest.
 Held neighbours cannot move out of the way of a new pin stack, so each access pass is followed by repair passes that route the nets in its violations again, with no obstruction, until none is left; a round whose repairs do not come clean is dropped.
 
