@@ -8,6 +8,7 @@ Ports, registers and protocols are in the Rebab-MCA interface, and the arithmeti
 
 The sign-off command passes on the block (SIGNOFF PASS), and so does every check of the project, the clock trunk check among them (see What was run and what was not).
 Figures marked "closing run" below come from the trunk access run (Closure, section Trunk access run): the third closing run's build, from a fresh clone of c57e3d3, with the trunk access stage of 5c0e331 run after its ECO, and from its final database, its sign-off report and the views written from it.
+The fourth closing run (Closure, section Fourth closing run), from a fresh clone through the ECO and then at 7075053, gave the same final database and DEF byte for byte.
 The stage rerouted clock trunks only, so the netlist, the pins, the scan chains and the feed points are those of the third closing run.
 
 Outline

@@ -206,3 +206,12 @@ A record of each run's cause and fix is in the file named in the last column.
      - 0 (main rules); SIGNOFF PASS
      - 1,014,783
      - ``release_1_2.rst``
+   * - fourth closing run: fresh clone of 6088fb0 through the ECO (``make eco``), then the same clone at 7075053 (``make signoff``)
+     - sign-off
+     - +0.272
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0 (main rules); 0 opens, 0 router violations; SIGNOFF PASS; every own check passes; final database byte for byte the trunk access run's
+     - 1,014,783
+     - ``closure.rst``

@@ -585,3 +585,46 @@ Record passed against the figures renewed from the third closing run.
    * - Placed cells
      - 58,055
      - 58,055
+
+Fourth closing run
+------------------
+
+A fresh clone of 6088fb0 (the flow of c57e3d3), with a new build folder under ``/var/cache``, ran ``make eco`` on 8 back-end threads (make pinned to 8 cores), from the grade overlay to the ECO, in 3 h 12 min; meanwhile the trunk access stage was written and tried on the third closing run's build.
+The same clone, moved to 7075053, which adds the trunk access stage and changes no input of an earlier stage, then ran ``make signoff``: the stages up to the ECO were its own, kept by their content hashes, and the trunk stage, the finish, the GDS, the sign-off, the project's checks and the views ran at 7075053.
+It is two commands on one clone rather than one uninterrupted ``make signoff``.
+
+Every stage gave the third closing run's figures line for line, and the trunk stage the trunk access run's (section Trunk access run):
+
+.. code-block:: text
+
+   TIMING cts slow setup_wns 0.241 setup_tns 0.000 hold_wns 0.196 hold_tns 0.000
+   TIMING route slow setup_wns -0.276 setup_tns -0.893 hold_wns 0.228 hold_tns 0.000
+   TIMING route limit_violations 57
+   round 4: TIMING eco slow setup_wns 0.276 setup_tns 0.000 hold_wns 0.226 hold_tns 0.000
+   round 4: TIMING eco fast setup_wns 2.958 setup_tns 0.000 hold_wns 0.053 hold_tns 0.000
+   round 4: TIMING eco limit_violations 0
+   ECO: not converged after 4 rounds
+   round 1: TRUNK before the access pass: 125 trunks with 148 wires below Metal4 more than 5 um from a pin, 0 unrouted
+   round 4: TRUNK access pass: 0 trunks with 0 wires below Metal4 more than 5 um from a pin, 0 unrouted
+
+The trunk stage took 12 min 25 s, and ``make signoff`` 48 min 18 s in all (exit 0):
+
+.. code-block:: text
+
+   STAGE finish cells 58055 cell_area_um2 1014783 macro_area_um2 1393352 utilization_pct 60.4
+   TIMING finish slow setup_wns 0.272 setup_tns 0.000 hold_wns 0.236 hold_tns 0.000
+   TIMING finish fast setup_wns 2.962 setup_tns 0.000 hold_wns 0.054 hold_tns 0.000
+   TIMING finish limit_violations 0
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mca: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  clock_slew
+   PASS  trunks
+   PASS  utilization
+   PASS  power_sources
+   PASS  scan_shift
+   PASS  fourstate
+   check_views: PASS
+
+Sign-off's figures equal the trunk access run's, all 100 of them but the RTL simulation's run time.
+Its database, the final database and the final DEF are byte for byte those of the trunk access run (``md5sum`` of ``8_trunks.odb``, ``9_final.odb`` and ``9_final.def``), so release 1.2 (``release_1_2.rst``) judged this database too.
+(The ECO's message is the old one: the clone ran ``make eco`` at 6088fb0.)

@@ -2,6 +2,7 @@ Release 1.2
 ===========
 
 The release run judged the final database of the trunk access run (Closure, section Trunk access run).
+The fourth closing run (Closure, section Fourth closing run) later built the same final database and DEF, byte for byte, from a fresh clone.
 
 Build
 -----
