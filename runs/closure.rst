@@ -628,3 +628,11 @@ The trunk stage took 12 min 25 s, and ``make signoff`` 48 min 18 s in all (exit 
 Sign-off's figures equal the trunk access run's, all 100 of them but the RTL simulation's run time.
 Its database, the final database and the final DEF are byte for byte those of the trunk access run (``md5sum`` of ``8_trunks.odb``, ``9_final.odb`` and ``9_final.def``), so release 1.2 (``release_1_2.rst``) judged this database too.
 (The ECO's message is the old one: the clone ran ``make eco`` at 6088fb0.)
+
+Not done or not run in this pass:
+
+* The two setup groups within 0.3 ns of the period were not changed: ``sad[15]`` and ``sad[14]`` of ``g_row[2].g_column[12]`` from ``row_select[44]`` (+0.272 and +0.292 ns) and ``group_sad_q[49]`` from ``tree_row[1]`` (+0.294 ns), by the flow's timer on sign-off's slow extraction of the trunk access run.
+  A fix at their cause is an RTL change (a register between the candidate select and the sum, or in the tree's row add), which moves the netlist against the frozen outline's utilization allowance and needs a full run.
+* The fourth closing run is two commands on one fresh clone, not one uninterrupted ``make signoff``.
+* The ECO loop still routes every net again in each round and adds diodes after its repair.
+* The kit's extra DRC rules and metal density, as before.
