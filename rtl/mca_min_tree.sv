@@ -7,6 +7,7 @@ module mca_min_tree
   input  logic [CANDIDATE_ROWS-1:0][15:0][15:0] sad,
   input  logic                                  tree_valid,
   input  logic [2:0]                            tree_row,
+  input  logic [15:0][2:0]                      tree_select,    // tree_row, one copy a column
   input  logic [15:0]                           threshold,
   input  logic                                  block_overrun,
   output logic                                  result_valid,
@@ -32,7 +33,9 @@ module mca_min_tree
   logic [3:0][15:0]  group_sad;
   logic [3:0][1:0]   group_index;
 
-  assign row_sad = sad[tree_row];
+  for (genvar kx = 0; kx < 16; kx++) begin : g_row_sad
+    assign row_sad[kx] = sad[tree_select[kx]][kx];
+  end
 
   always_comb begin
     for (int g = 0; g < 4; g++) begin
@@ -81,6 +84,7 @@ module mca_min_tree
         group_index_q <= group_index;
         merge_row_q   <= tree_row;
         assert (32'(tree_row) < CANDIDATE_ROWS);
+        assert (tree_select == {16{tree_row}});
       end
       if (tree_valid && tree_row == 3'(CENTRE_ROW)) begin
         centre_sad_q <= row_sad[8];

@@ -9,6 +9,7 @@ module mca_sad_array
   input  logic [CANDIDATE_ROWS-1:0]             row_valid,
   input  logic [CANDIDATE_ROWS-1:0]             row_first,
   input  logic [CANDIDATE_ROWS-1:0][15:0]      row_select,     // one copy for each engine
+  input  logic [CANDIDATE_ROWS-1:0][15:0]      engine_valid,   // row_valid, one copy for each engine
   input  logic [1:0][15:0][7:0]                 chain_samples,
   output logic [CANDIDATE_ROWS-1:0][15:0][15:0] sad
 );
@@ -47,7 +48,7 @@ module mca_sad_array
       mca_sad_engine u_engine (
         .clk       (row_clk),
         .rst_n     (rst_n),
-        .valid     (row_valid[ky]),
+        .valid     (engine_valid[ky][kx]),
         .first     (row_first[ky]),
         .current   (delay_q[16 * ky]),
         .candidate (chain_samples[row_select[ky][kx]][kx]),

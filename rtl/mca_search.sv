@@ -34,8 +34,10 @@ module mca_search
   logic [CANDIDATE_ROWS-1:0]             row_valid;
   logic [CANDIDATE_ROWS-1:0]             row_first;
   logic [CANDIDATE_ROWS-1:0][15:0]       row_select;
+  logic [CANDIDATE_ROWS-1:0][15:0]       engine_valid;
   logic                                  tree_valid;
   logic [2:0]                            tree_row;
+  logic [15:0][2:0]                      tree_select;
   logic                                  tree_context;
   logic [15:0]                           tree_threshold;
   logic [1:0][15:0][7:0]                 chain_samples;
@@ -54,8 +56,10 @@ module mca_search
     .row_valid      (row_valid),
     .row_first      (row_first),
     .row_select     (row_select),
+    .engine_valid   (engine_valid),
     .tree_valid     (tree_valid),
     .tree_row       (tree_row),
+    .tree_select    (tree_select),
     .tree_context   (tree_context),
     .tree_threshold (tree_threshold)
   );
@@ -92,6 +96,7 @@ module mca_search
     .row_valid     (row_valid),
     .row_first     (row_first),
     .row_select    (row_select),
+    .engine_valid  (engine_valid),
     .chain_samples (chain_samples),
     .sad           (sad)
   );
@@ -102,6 +107,7 @@ module mca_search
     .sad            (sad),
     .tree_valid     (tree_valid),
     .tree_row       (tree_row),
+    .tree_select    (tree_select),
     .threshold      (tree_threshold),
     .block_overrun  (block_overrun[tree_context]),
     .result_valid   (result_valid),

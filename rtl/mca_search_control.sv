@@ -13,8 +13,10 @@ module mca_search_control
   output logic [CANDIDATE_ROWS-1:0] row_valid,
   output logic [CANDIDATE_ROWS-1:0] row_first,
   output logic [CANDIDATE_ROWS-1:0][15:0] row_select,  // one copy for each engine of a row
+  output logic [CANDIDATE_ROWS-1:0][15:0] engine_valid, // row_valid, one copy for each engine
   output logic                      tree_valid,
   output logic [2:0]                tree_row,
+  output logic [15:0][2:0]          tree_select,     // one copy of tree_row for each column
   output logic                      tree_context,
   output logic [15:0]               tree_threshold
 );
@@ -138,6 +140,22 @@ module mca_search_control
     end
   end
 
+  // The engines take row_valid from copies of their own in the same way. One register a row
+  // gated 144 inputs of the absolute difference through a buffer tree, the head of the
+  // longest path after routing. row_valid itself now drives only the row's clock gate.
+  for (genvar ky = 0; ky < CANDIDATE_ROWS; ky++) begin : g_valid_row
+    for (genvar kx = 0; kx < 16; kx++) begin : g_valid
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          engine_valid[ky][kx] <= 1'b0;
+        end else begin
+          engine_valid[ky][kx] <= row_valid_next[ky];
+        end
+      end
+    end
+  end
+
   // MINIMUM CONTROLS
   // Row ky holds its final sums in p = 257 + 16 ky, the cycle of the tree's first stage.
   logic       tree_valid_next;
@@ -168,6 +186,21 @@ module mca_search_control
       tree_valid   <= tree_valid_next;
       tree_row     <= tree_row_next;
       tree_context <= tree_context_next;
+    end
+  end
+
+  // The minimum's first stage selects row tree_row of the sums of all 16 columns, 256 three-way
+  // selects. One register drove them through a buffer tree eight deep (2.9 ns from its clock
+  // pin to the last buffer at the slow corner), the head of a path within 0.3 ns of the period.
+  // Each column takes its select from a copy of its own, kept apart in synthesis as above.
+  for (genvar kx = 0; kx < 16; kx++) begin : g_tree_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tree_select[kx] <= '0;
+      end else begin
+        tree_select[kx] <= tree_row_next;
+      end
     end
   end
 
