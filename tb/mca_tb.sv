@@ -11,9 +11,9 @@ module mca_tb;
   logic core_clk = 0;
   logic ctrl_clk = 0;
   logic sensor_clk = 0;
-  logic core_rst_n = 0;
-  logic ctrl_rst_n = 0;
-  logic sensor_rst_n = 0;
+  logic core_rst_n = 1;
+  logic ctrl_rst_n = 1;
+  logic sensor_rst_n = 1;
 
   // PORTS
   logic        sensor_valid;
@@ -54,7 +54,7 @@ module mca_tb;
   logic [1:0]  axi_rresp;
   logic        irq;
   logic        scan_en = 0;
-  logic        scan_mode = 0;
+  logic        scan_mode = 1;               // power-up only
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
@@ -392,19 +392,32 @@ module mca_tb;
     wait (stray_pair_sent);
   endtask
 
+  // A reset synchronizer that starts low gives its domain no falling reset edge in simulation, and
+  // a flop behind a closed clock gate then keeps its random start. The reset ports therefore fall in
+  // scan mode, which takes them straight to the domains, before the first core and control edges.
+  // Scan mode ends after three edges of every clock, once the synchronizers hold the reset as well.
   task automatic power_up();
     int offset_ps;
     offset_ps = $urandom_range(0, int'(period_ns * 1000.0));
+    #(period_ns / 4.0);
+    assert_resets(1, 1, 1);
     u_dma.offer_stray();
     fork
       u_sensor.send_stray(4, 1, 0);
     join_none
-    #(16.0 * period_ns);
+
+    fork
+      repeat (3) @(posedge core_clk);
+      repeat (3) @(posedge ctrl_clk);
+      repeat (3) @(posedge sensor_clk);
+    join
+    scan_mode = 0;
+
+    if (reset_asserted_at + 16.0 * period_ns > $realtime)
+      #(reset_asserted_at + 16.0 * period_ns - $realtime);
     $asserton;
     #(offset_ps / 1000.0);
-    core_rst_n = 1;
-    ctrl_rst_n = 1;
-    sensor_rst_n = 1;
+    release_resets(1, 1, 1);
     access_after_reset(1);
     repeat (8)
       @(posedge core_clk);
