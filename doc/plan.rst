@@ -393,6 +393,9 @@ Changes after the freeze:
    * - Each engine takes its chain select from a register of its own (48 copies of ``row_select`` in place of 3).
      - The sign-off of the first full pass missed setup by 0.050 ns from ``row_select[0]`` to ``sad[15]`` of engine row 0, column 13. One register drove 128 multiplexer selects through a buffer tree (1.8 ns from its clock pin to the multiplexer output at the slow corner) ahead of 6 ns of absolute difference and sum.
      - 41,971 cells, 676,944 um2, 51.95%
+   * - Each engine takes ``row_valid`` from a register of its own (48 copies of ``engine_valid``), and each column of the minimum tree takes ``tree_row`` from one (16 copies of ``tree_select``).
+     - After routing in the fourth closing run, ``row_valid`` to the engines' ``sad`` missed setup by 0.276 ns: one register a row gated 144 inputs of the absolute difference through a buffer tree. At sign-off, ``tree_row`` to the tree's ``group_sad_q`` was within 0.3 ns of the period (+0.294 ns), with 2.9 ns of buffer tree from one register to 256 selects.
+     - 42,040 cells, 684,018 um2, 52.13%
 
 Clock trunks
 ------------
