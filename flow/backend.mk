@@ -19,9 +19,9 @@ $(MCA_BUILD)/6_cts.hash: $(MCA_BUILD)/5_place.odb $(OVERLAY) FORCE
 $(MCA_BUILD)/7_route.hash: $(MCA_BUILD)/6_cts.odb FORCE
 	$(call input_hash,$(MCA_BUILD)/6_cts.odb $(MCA_SDC) $(OVERLAY) $(ROUTING_OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/route.tcl)
 $(MCA_BUILD)/8_eco.hash: $(MCA_BUILD)/7_route.odb FORCE
-	$(call input_hash,$(MCA_BUILD)/7_route.odb $(MCA_BUILD)/7_route_slow.spef $(MCA_BUILD)/7_route_fast.spef $(MCA_SDC) $(OVERLAY) $(ROUTING_OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/eco.tcl)
+	$(call input_hash,$(MCA_BUILD)/7_route.odb $(MCA_BUILD)/7_route_slow.spef $(MCA_BUILD)/7_route_fast.spef $(MCA_SDC) $(OVERLAY) $(ROUTING_OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_round.sh $(FLOW_DIR)/hold.tcl $(FLOW_DIR)/trunks.tcl)
 $(MCA_BUILD)/8_trunks.hash: $(MCA_BUILD)/8_eco.odb FORCE
-	$(call input_hash,$(MCA_BUILD)/8_eco.odb $(MCA_SDC) $(OVERLAY) $(ROUTING_OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/trunks.tcl)
+	$(call input_hash,$(MCA_BUILD)/8_eco.odb $(MCA_SDC) $(OVERLAY) $(ROUTING_OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/trunks.tcl $(FLOW_DIR)/hold.tcl)
 $(MCA_BUILD)/9_final.hash: $(MCA_BUILD)/8_trunks.odb FORCE
 	$(call input_hash,$(MCA_BUILD)/8_trunks.odb $(MCA_SDC) $(OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/finish.tcl)
 $(MCA_BUILD)/9_final.gds.hash: $(MCA_BUILD)/9_final.odb FORCE
@@ -41,24 +41,24 @@ $(MCA_BUILD)/7_route.odb: $(MCA_BUILD)/7_route.hash
 	$(call backend_stage,route.tcl,$(MCA_BUILD)/6_cts.odb)
 
 # ECO LOOP
-# Each round repairs what the last extraction shows and routes every net
-# again. A round with nothing to repair ends the loop, and the last routed
-# round becomes the ECO's database. A round takes about 25 minutes, and one
-# that finds nothing to repair a few, so the loop stops after four.
+# Each round repairs what the last extraction shows and routes only the
+# nets that it changed, with every other net held (flow/eco_round.sh). A
+# round with nothing to repair ends the loop, and the last routed round
+# becomes the ECO's database; there are four rounds at most.
 ECO_ROUNDS = 4
 
 $(MCA_BUILD)/8_eco.odb: $(MCA_BUILD)/8_eco.hash
 	rm -f $(MCA_BUILD)/8_eco_round*
-	@last=$(MCA_BUILD)/7_route; \
+	@last=$(MCA_BUILD)/7_route; converged=0; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  out=$(MCA_BUILD)/8_eco_round$$round; \
-	  MCA_IN=$$last.odb MCA_OUT=$$out.odb MCA_SDC=$(MCA_SDC) $(OPENROAD) $(FLOW_DIR)/eco.tcl > $$out.log 2>&1 \
-	    || { tail -20 $$out.log; exit 1; }; \
-	  grep -h -E '^(TIMING|ECO|ANTENNA)' $$out.log | sed "s/^/round $$round: /"; \
-	  if grep -q '^ECO converged' $$out.log; then break; fi; \
+	  OPENROAD="$(OPENROAD)" FLOW_DIR=$(FLOW_DIR) MCA_SDC=$(MCA_SDC) sh $(FLOW_DIR)/eco_round.sh $$last $$out > $$out.lines \
+	    || { cat $$out.lines; exit 1; }; \
+	  sed "s/^/round $$round: /" $$out.lines; \
+	  if grep -q '^ECO converged' $${out}_repair.log; then converged=1; break; fi; \
 	  last=$$out; \
 	done; \
-	if ! grep -q '^ECO converged' $$out.log; then echo "ECO: stopped after $(ECO_ROUNDS) rounds, none of which began with nothing to repair; the last round's own figures are above"; fi; \
+	if [ $$converged = 0 ]; then echo "ECO: stopped after $(ECO_ROUNDS) rounds, none of which began with nothing to repair; the last round's own figures are above"; fi; \
 	cp $$last.odb $@ && cp $${last}_slow.spef $(MCA_BUILD)/8_eco_slow.spef && cp $${last}_fast.spef $(MCA_BUILD)/8_eco_fast.spef \
 	  && cat $(MCA_BUILD)/8_eco_round*.log > $(MCA_BUILD)/8_eco.log
 
