@@ -68,8 +68,10 @@ $(MCA_BUILD)/8_eco.odb: $(MCA_BUILD)/8_eco.hash
 # access pass takes a group of them whose pin windows lie apart, and up to
 # four repair passes route the nets in its violations again. A round whose
 # repairs do not come clean is dropped and ends the loop, as does a round
-# with no trunk left; there are five rounds at most.
-TRUNK_ROUNDS = 5
+# with no trunk left. A repair pass may route a held trunk again without the
+# windows, so a round can leave new trunks to take; there are eight rounds
+# at most.
+TRUNK_ROUNDS = 8
 TRUNK_REPAIRS = 4
 
 $(MCA_BUILD)/8_trunks.odb: $(MCA_BUILD)/8_trunks.hash
