@@ -21,7 +21,7 @@ $(MCA_BUILD)/7_route.hash: $(MCA_BUILD)/6_cts.odb FORCE
 $(MCA_BUILD)/8_eco.hash: $(MCA_BUILD)/7_route.odb FORCE
 	$(call input_hash,$(MCA_BUILD)/7_route.odb $(MCA_BUILD)/7_route_slow.spef $(MCA_BUILD)/7_route_fast.spef $(MCA_SDC) $(OVERLAY) $(ROUTING_OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_round.sh $(FLOW_DIR)/hold.tcl $(FLOW_DIR)/trunks.tcl)
 $(MCA_BUILD)/8_trunks.hash: $(MCA_BUILD)/8_eco.odb FORCE
-	$(call input_hash,$(MCA_BUILD)/8_eco.odb $(MCA_SDC) $(OVERLAY) $(ROUTING_OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/trunks.tcl $(FLOW_DIR)/hold.tcl)
+	$(call input_hash,$(MCA_BUILD)/8_eco.odb $(MCA_SDC) $(OVERLAY) $(ROUTING_OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/trunks.tcl $(FLOW_DIR)/hold.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_round.sh)
 $(MCA_BUILD)/9_final.hash: $(MCA_BUILD)/8_trunks.odb FORCE
 	$(call input_hash,$(MCA_BUILD)/8_trunks.odb $(MCA_SDC) $(OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/finish.tcl)
 $(MCA_BUILD)/9_final.gds.hash: $(MCA_BUILD)/9_final.odb FORCE
@@ -94,7 +94,9 @@ $(MCA_BUILD)/8_trunks.odb: $(MCA_BUILD)/8_trunks.hash
 	  if [ $$clean = 0 ]; then echo "TRUNK round $$round: repairs not clean, round dropped"; break; fi; \
 	  last=$$previous; \
 	done; \
-	cp $$last.odb $@ && cat $(MCA_BUILD)/8_trunks_round*.log > $(MCA_BUILD)/8_trunks.log
+	OPENROAD="$(OPENROAD)" FLOW_DIR=$(FLOW_DIR) MCA_SDC=$(MCA_SDC) sh $(FLOW_DIR)/eco_round.sh $$last $(MCA_BUILD)/8_trunks_round_antennas antennas \
+	  | sed "s/^/antennas: /"; \
+	cp $(MCA_BUILD)/8_trunks_round_antennas.odb $@ && cat $(MCA_BUILD)/8_trunks_round*.log > $(MCA_BUILD)/8_trunks.log
 
 $(MCA_BUILD)/9_final.odb: $(MCA_BUILD)/9_final.hash
 	$(call backend_stage,finish.tcl,$(MCA_BUILD)/8_trunks.odb)

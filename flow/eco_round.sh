@@ -1,6 +1,7 @@
 #!/bin/sh
-# One ECO round from database IN to OUT (stems without .odb), run by
-# flow/backend.mk with OPENROAD, FLOW_DIR and MCA_SDC set.
+# One ECO round from database IN to OUT (stems without .odb), or with a
+# third argument 'antennas' only its antenna repair, run by flow/backend.mk
+# with OPENROAD, FLOW_DIR and MCA_SDC set.
 in=$1
 out=$2
 
@@ -33,6 +34,20 @@ route_and_clear() {
   echo "ECO: routing violations left after four repair passes ($last.drc.rpt)"
   exit 1
 }
+
+# ANTENNAS ONLY
+# The trunk stage ends with this: its repair passes route signal nets again
+# with no antenna repair.
+if [ "$3" = antennas ]; then
+  MCA_ECO_PASS=antenna run eco.tcl $in ${out}_antenna
+  if [ -s ${out}_antenna.targets ]; then
+    route_and_clear ${out}_antenna ${out}_antenna_route
+  else
+    last=${out}_antenna
+  fi
+  cp $last.odb $out.odb
+  exit 0
+fi
 
 # REPAIR
 MCA_ECO_PASS=repair run eco.tcl $in ${out}_repair

@@ -272,15 +272,29 @@ puts $file $names
 close $file
 
 array set repair {}
+# A supply net is never routed here, so a violation against one is repaired
+# by routing the other nets in it again, the rerouted ones too: left to the
+# supply, it stayed as a short that the next pass did not see.
 foreach nets [violations $before.drc.rpt] {
-  set others {}
+  set signals {}
   foreach name $nets {
+    set net [$block findNet $name]
+    if { $net == "NULL" || ![$net isSpecial] } {
+      lappend signals $name
+    }
+  }
+  set others {}
+  foreach name $signals {
     if { ![info exists rerouted($name)] } {
       lappend others $name
     }
   }
   if { [llength $others] == 0 } {
-    set others [lrange $nets end end]
+    if { [llength $signals] < [llength $nets] } {
+      set others $signals
+    } else {
+      set others [lrange $nets end end]
+    }
   }
   foreach name $others {
     set repair($name) 1
