@@ -215,3 +215,30 @@ A record of each run's cause and fix is in the file named in the last column.
      - 0 (main rules); 0 opens, 0 router violations; SIGNOFF PASS; every own check passes; final database byte for byte the trunk access run's
      - 1,014,783
      - ``closure.rst``
+   * - kit's extra DRC rules on the fourth closing run's GDS (``signoff run --only drc`` with ``decks.extra_rules = true``, in a copy of the configuration)
+     - DRC
+     -
+     -
+     -
+     -
+     - 0 (862 rules, main and extra), 1 h 59 min
+     - 1,014,783
+     - ``closure.rst``
+   * - register copies (``engine_valid``, ``tree_select``), scratch build to the routing stage at 1334dad
+     - detailed route
+     - +0.126
+     - 0
+     - -0.025 (fast)
+     -
+     - 17 limits exceeded
+     - 1,020,237
+     - ``closure.rst``
+   * - fifth closing run: fresh clone of 580f275, one ``make signoff`` (ECO routing every net again)
+     - sign-off
+     - +0.070
+     - 0
+     - +0.046 (fast)
+     - 0
+     - 0 (main rules); 4 shorts of trunks to VDD and VSS and 1 antenna violation from the trunk stage; SIGNOFF FAIL (routing, antenna, lvs, record); 2 trunks left with wires below Metal4 away from their pins (the trunk stage's own count)
+     - 1,021,248
+     - ``closure.rst``
