@@ -6,7 +6,11 @@ It holds 58,055 placed standard cells (closing run) around eight RM_IHPSG13_1P_5
 These notes are for the SoC team that places the block.
 Ports, registers and protocols are in the Rebab-MCA interface, and the arithmetic and schedule in the Rebab-MCA specification.
 
-The sign-off command passes on the block (SIGNOFF PASS), and so does every check of the project, the clock trunk check among them (see What was run and what was not).
+The figures and tables below are those of the trunk access run's database, whose RTL came before the register copies in the search (96 registers, Closure, section Register copies).
+The ECO run at 537ca68 (Closure, section ECO run) built the block from the current RTL and flow; its sign-off figures are in the README, and these notes have not been renewed from it.
+Views for the SoC are to be written with ``make views`` from the database that is handed over.
+
+The sign-off command passed on the trunk access run's database (SIGNOFF PASS), and so did every check of the project, the clock trunk check among them (see What was run and what was not).
 Figures marked "closing run" below come from the trunk access run (Closure, section Trunk access run): the third closing run's build, from a fresh clone of c57e3d3, with the trunk access stage of 5c0e331 run after its ECO, and from its final database, its sign-off report and the views written from it.
 The fourth closing run (Closure, section Fourth closing run), from a fresh clone through the ECO and then at 7075053, gave the same final database and DEF byte for byte.
 The stage rerouted clock trunks only, so the netlist, the pins, the scan chains and the feed points are those of the third closing run.

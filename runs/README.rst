@@ -242,3 +242,21 @@ A record of each run's cause and fix is in the file named in the last column.
      - 0 (main rules); 4 shorts of trunks to VDD and VSS and 1 antenna violation from the trunk stage; SIGNOFF FAIL (routing, antenna, lvs, record); 2 trunks left with wires below Metal4 away from their pins (the trunk stage's own count)
      - 1,021,248
      - ``closure.rst``
+   * - ECO routing only the changed nets, scratch build on the copies' routing database (first try: stopped by ``DRT-0300``; second: routed every net; third: clean after two repair passes)
+     - ECO round
+     - +0.136
+     - 0
+     - +0.055 (fast)
+     -
+     - 0 router violations after two repair passes; 5 antenna violations, repaired in a fourth try
+     -
+     - ``closure.rst``
+   * - ECO run: the copies' scratch build, ``make eco`` at 85294a9 and ``make signoff`` at 537ca68 (ECO routing only changed nets, trunk stage fixes)
+     - sign-off
+     - +0.122
+     - 0
+     - +0.041 (fast)
+     - 0
+     - 0 (main rules); 0 shorts, 0 antenna violations; SIGNOFF FAIL on the record of moved figures only, SIGNOFF PASS in ``signoff run --record`` on the same database; trunk stage left 3 trunks off Metal4 and Metal5 away from pins
+     - 1,020,863
+     - ``closure.rst``
