@@ -66,13 +66,12 @@ $(MCA_BUILD)/8_eco.odb: $(MCA_BUILD)/8_eco.hash
 # Trunks that the router still joins to their pins over Metal2 or Metal3
 # are routed again, every other net held (flow/trunks.tcl): each round's
 # access pass takes a group of them whose pin windows lie apart, and up to
-# four repair passes route the nets in its violations again. A round whose
-# repairs do not come clean is dropped and ends the loop, as does a round
-# with no trunk left. A repair pass may route a held trunk again without the
-# windows, so a round can leave new trunks to take; there are eight rounds
-# at most.
+# eight repair passes route the nets in its violations again, a trunk only
+# within its windows. A round whose repairs do not come clean is dropped
+# and ends the loop, as does a round with no trunk left; there are eight
+# rounds at most.
 TRUNK_ROUNDS = 8
-TRUNK_REPAIRS = 4
+TRUNK_REPAIRS = 8
 
 $(MCA_BUILD)/8_trunks.odb: $(MCA_BUILD)/8_trunks.hash
 	rm -f $(MCA_BUILD)/8_trunks_round*

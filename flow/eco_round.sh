@@ -24,14 +24,14 @@ route_and_clear() {
   if grep -q '^ECO route pass: .* 0 violations, 0 unrouted' $stem.log; then
     return
   fi
-  for repair in 1 2 3 4; do
+  for repair in 1 2 3 4 5 6 7 8; do
     MCA_TRUNK_PASS=repair run trunks.tcl $last ${stem}_repair$repair
     last=${stem}_repair$repair
     if grep -q '^TRUNK clean' $last.log; then
       return
     fi
   done
-  echo "ECO: routing violations left after four repair passes ($last.drc.rpt)"
+  echo "ECO: routing violations left after eight repair passes ($last.drc.rpt)"
   exit 1
 }
 

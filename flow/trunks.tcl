@@ -253,12 +253,20 @@ if { $pass == "access" } {
 }
 
 # REPAIR PASS
-# The nets that share a violation with a rerouted trunk are routed again,
-# with no obstruction; so is a rerouted trunk whose violations are all with
-# other rerouted trunks. The pass repeats on its own violations, and a
-# round whose repairs do not come clean is dropped (flow/backend.mk). A
-# violation against a held net stays to the router's last iteration, and
-# the next repair releases that net, so a pass ends early too.
+# The nets that share a violation with a rerouted net are routed again. A
+# trunk is the last choice: of each violation's signal nets, those not
+# rerouted and without the trunk rule are taken, else those without the
+# rule, and only where every signal net in it is a trunk, the trunks. A
+# supply net is never routed, so a violation against one is repaired by
+# routing the signal nets in it. Nets without the rule are routed with no
+# obstruction; a trunk only ever with its windows, as in the access pass,
+# in a group whose windows lie apart, in a pass of its own that comes after
+# every pass with other nets, since the obstructions would hold those to
+# the windows too. Trunks that wait are written beside the result and read
+# by the next pass. The pass repeats on its own violations, and a round
+# whose repairs do not come clean is dropped (flow/backend.mk). A violation
+# against a held net stays to the router's last iteration, and the next
+# repair releases that net, so a pass ends early too.
 set before [file rootname $::env(MCA_IN)]
 set file [open $before.targets]
 set names [string trim [read $file]]
@@ -271,48 +279,199 @@ set file [open $stem.targets w]
 puts $file $names
 close $file
 
+proc is_trunk { net } {
+  set rule [$net getNonDefaultRule]
+  return [expr {$rule != "NULL" && [$rule getName] == $::grade_trunk_rule}]
+}
+
+proc find_net { name } {
+  set net [[ord::get_db_block] findNet $name]
+  if { $net == "NULL" } {
+    puts "ERROR: no net $name"
+    exit 1
+  }
+  return $net
+}
+
+# Where the signal nets of a violation are all trunks, its box is kept:
+# the held nets there left a trunk in its windows no room but a short or a
+# spacing violation against a supply or another trunk, so the pass that
+# routes the trunks again first removes the wires of the other nets there
+# (within rip_um of the box), and the next pass routes those nets.
+set rip_um 5.0
+proc violation_boxes { report } {
+  set result {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if { [regexp {^\s*bbox = \(\s*(\S+),\s*(\S+)\) - \(\s*(\S+),\s*(\S+)\)} $line -> x0 y0 x1 y1] } {
+      lappend result [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $file
+  return $result
+}
+set all_violations [violations $before.drc.rpt]
+set all_boxes [violation_boxes $before.drc.rpt]
+if { [llength $all_boxes] != [llength $all_violations] } {
+  puts "ERROR: $before.drc.rpt has [llength $all_violations] violations and [llength $all_boxes] boxes"
+  exit 1
+}
+set boxes {}
+if { [file exists $before.boxes] } {
+  set file [open $before.boxes]
+  foreach line [split [string trim [read $file]] \n] {
+    if { $line ne "" } {
+      lappend boxes $line
+    }
+  }
+  close $file
+}
+
+# The nets with wires within reach_um of the given boxes (in um), neither
+# supply nets nor trunks.
+proc nets_near { boxes reach_um } {
+  set near {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend near [list [ord::microns_to_dbu [expr {$x0 - $reach_um}]] [ord::microns_to_dbu [expr {$y0 - $reach_um}]] \
+      [ord::microns_to_dbu [expr {$x1 + $reach_um}]] [ord::microns_to_dbu [expr {$y1 + $reach_um}]]]
+  }
+  set result {}
+  if { [llength $near] == 0 } {
+    return $result
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [is_trunk $net] || [$net getWire] == "NULL" } {
+      continue
+    }
+    set hit 0
+    foreach_wire_shape [$net getWire] shape {
+      if { !$hit } {
+        set b [$shape getBox]
+        foreach box $near {
+          lassign $box x0 y0 x1 y1
+          if { [$b xMin] < $x1 && [$b xMax] > $x0 && [$b yMin] < $y1 && [$b yMax] > $y0 } {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if { $hit } {
+      lappend result $net
+    }
+  }
+  return $result
+}
+
 array set repair {}
-# A supply net is never routed here, so a violation against one is repaired
-# by routing the other nets in it again, the rerouted ones too: left to the
-# supply, it stayed as a short that the next pass did not see.
-foreach nets [violations $before.drc.rpt] {
-  set signals {}
+set plain_boxes {}
+foreach nets $all_violations box $all_boxes {
+  set plain {}
+  set trunks {}
   foreach name $nets {
-    set net [$block findNet $name]
-    if { $net == "NULL" || ![$net isSpecial] } {
-      lappend signals $name
+    set net [find_net $name]
+    if { [$net isSpecial] } {
+      continue
+    }
+    if { [is_trunk $net] } {
+      lappend trunks $name
+    } else {
+      lappend plain $name
     }
   }
   set others {}
-  foreach name $signals {
+  foreach name $plain {
     if { ![info exists rerouted($name)] } {
       lappend others $name
     }
   }
   if { [llength $others] == 0 } {
-    if { [llength $signals] < [llength $nets] } {
-      set others $signals
-    } else {
-      set others [lrange $nets end end]
+    set others $plain
+  }
+  if { [llength $others] == 0 } {
+    set others $trunks
+    if { [llength $trunks] > 0 } {
+      lappend boxes $box
     }
   }
   foreach name $others {
     set repair($name) 1
   }
-}
-set nets {}
-foreach name [lsort [array names repair]] {
-  set net [$block findNet $name]
-  if { $net == "NULL" } {
-    puts "ERROR: no net $name"
-    exit 1
+  if { [llength $plain] > 0 } {
+    lappend plain_boxes $box
   }
-  lappend nets $net
 }
-puts "TRUNK repair pass: [llength [violations $before.drc.rpt]] violations, [llength $nets] nets routed again"
+# Two nets routed again together can trade a violation to and fro between
+# passes, each time against another held neighbour, so the nets without
+# the rule near each violation that such nets are repaired for are routed
+# again with them (within near_um of its box).
+set near_um 1.5
+set near_nets [nets_near $plain_boxes $near_um]
+foreach net $near_nets {
+  set repair([$net getName]) 1
+}
+puts "TRUNK repair pass: [llength $near_nets] nets within [format %g $near_um] um of [llength $plain_boxes] violations added"
+set waiting {}
+if { [file exists $before.waiting] } {
+  set file [open $before.waiting]
+  set waiting [string trim [read $file]]
+  close $file
+}
+foreach name [split $waiting \n] {
+  if { $name ne "" } {
+    set repair($name) 1
+  }
+}
+set plain {}
+set trunks {}
+foreach name [lsort [array names repair]] {
+  set net [find_net $name]
+  if { [is_trunk $net] } {
+    lappend trunks $net
+  } else {
+    lappend plain $net
+  }
+}
+if { [llength $plain] > 0 } {
+  set nets $plain
+  set wait $trunks
+  set obstruct list
+  set windowed 0
+} else {
+  set nets [independent_group $trunks [expr {$window_um + $window_margin_um}]]
+  set wait {}
+  foreach net $trunks {
+    if { $net ni $nets } {
+      lappend wait $net
+    }
+  }
+  set obstruct [list access_obstructions $nets $window_um]
+  set windowed [llength $nets]
+  # Removes the wires of the nets without the rule near the kept boxes.
+  set ripped 0
+  foreach net [nets_near $boxes $rip_um] {
+    odb::dbWire_destroy [$net getWire]
+    lappend wait $net
+    incr ripped
+  }
+  puts "TRUNK repair pass: [llength $boxes] kept boxes, wires of $ripped nets within [format %g $rip_um] um removed"
+  set boxes {}
+}
+set file [open $stem.waiting w]
+foreach net $wait {
+  puts $file [$net getName]
+}
+close $file
+set file [open $stem.boxes w]
+foreach box $boxes {
+  puts $file $box
+}
+close $file
+puts "TRUNK repair pass: [llength $all_violations] violations, [llength $nets] nets routed again, $windowed of them trunks with windows, [llength $wait] nets waiting"
 set unrouted 0
 if { [llength $nets] > 0 } {
-  route_alone $nets $stem.drc.rpt 24 list
+  route_alone $nets $stem.drc.rpt 24 {*}$obstruct
   foreach net $nets {
     if { [$net getWire] == "NULL" } {
       incr unrouted
@@ -322,8 +481,8 @@ if { [llength $nets] > 0 } {
   close [open $stem.drc.rpt w]
 }
 set left [llength [violations $stem.drc.rpt]]
-puts "TRUNK repair pass: $left violations, $unrouted of the nets unrouted"
-if { $left == 0 && $unrouted == 0 } {
+puts "TRUNK repair pass: $left violations, $unrouted of the nets unrouted, [llength $wait] nets waiting"
+if { $left == 0 && $unrouted == 0 && [llength $wait] == 0 } {
   puts "TRUNK clean"
 }
 report_detours "repair pass"
