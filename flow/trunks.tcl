@@ -364,6 +364,14 @@ proc nets_near { boxes reach_um } {
   return $result
 }
 
+array set violated {}
+if { [file exists $before.violators] } {
+  set file [open $before.violators]
+  foreach name [split [string trim [read $file]] \n] {
+    set violated($name) 1
+  }
+  close $file
+}
 array set repair {}
 set plain_boxes {}
 foreach nets $all_violations box $all_boxes {
@@ -398,14 +406,25 @@ foreach nets $all_violations box $all_boxes {
   foreach name $others {
     set repair($name) 1
   }
-  if { [llength $plain] > 0 } {
-    lappend plain_boxes $box
+  foreach name $plain {
+    if { [info exists violated($name)] } {
+      lappend plain_boxes $box
+      break
+    }
   }
 }
+set file [open $stem.violators w]
+foreach nets $all_violations {
+  foreach name $nets {
+    puts $file $name
+  }
+}
+close $file
 # Two nets routed again together can trade a violation to and fro between
-# passes, each time against another held neighbour, so the nets without
-# the rule near each violation that such nets are repaired for are routed
-# again with them (within near_um of its box).
+# passes, each time against another held neighbour. So where a net without
+# the rule was in a violation of the last report too, the nets without the
+# rule near the new violation are routed again with it (within near_um of
+# its box).
 set near_um 1.5
 set near_nets [nets_near $plain_boxes $near_um]
 foreach net $near_nets {
