@@ -260,7 +260,7 @@ if { $pass == "access" } {
 # supply net is never routed, so a violation against one is repaired by
 # routing the signal nets in it. Nets without the rule are routed with no
 # obstruction; a trunk only ever with its windows, as in the access pass,
-# in a group whose windows lie apart, in a pass of its own that comes after
+# all such trunks together, in a pass of its own that comes after
 # every pass with other nets, since the obstructions would hold those to
 # the windows too. Trunks that wait are written beside the result and read
 # by the next pass. The pass repeats on its own violations, and a round
@@ -458,13 +458,10 @@ if { [llength $plain] > 0 } {
   set obstruct list
   set windowed 0
 } else {
-  set nets [independent_group $trunks [expr {$window_um + $window_margin_um}]]
+  # All of them at once: two trunks in one violation, routed one at a
+  # time, each met the other held where it had been.
+  set nets $trunks
   set wait {}
-  foreach net $trunks {
-    if { $net ni $nets } {
-      lappend wait $net
-    }
-  }
   set obstruct [list access_obstructions $nets $window_um]
   set windowed [llength $nets]
   # Removes the wires of the nets without the rule near the kept boxes.
