@@ -417,8 +417,8 @@ The trunk access stage (``flow/trunks.tcl``, after the ECO) therefore routes eac
 Two windows of one trunk merge only where their pins lie less than 3.2 um apart, so a Metal3 wire from one pin to the other is short enough for the 5 um allowance; the trunk check confirms it on the final database.
 Windows of different trunks must not meet, or one trunk could run through another's window: each access pass takes only trunks whose windows, widened by 2 um, lie apart, and the stage repeats for the rest.
 Held neighbours cannot move out of the way of a new pin stack, so each access pass is followed by repair passes that route the nets in its violations again until none is left; a round whose repairs do not come clean is dropped.
-A repair pass takes the nets without the trunk rule in each violation, and where one of them was in a violation of the pass before too, their neighbours within 1.5 um of it, and routes them with no obstruction.
-A trunk is routed again only where every signal net of a violation is a trunk, and then only within its windows, in a pass of its own after those of the other nets, with every such trunk at once; the wires of the other nets within 5 um of such a violation are removed first, and the next pass routes them.
+A repair pass takes the nets without the trunk rule in each violation, and where one of them was in a violation of the last three passes, their neighbours within 1.5 um of it, and routes them with no obstruction.
+A trunk is routed again only where every signal net of a violation is a trunk, and then only within its windows, in a pass of its own before those of the other nets, with every such trunk at once; the wires of the other nets within 5 um of such a violation are removed first, and the next pass routes them with the rest.
 So no repair pass gives a trunk a wire below Metal4 away from its pins, and a round leaves no new trunks for the next.
 
 Unit boundaries

@@ -66,12 +66,12 @@ $(MCA_BUILD)/8_eco.odb: $(MCA_BUILD)/8_eco.hash
 # Trunks that the router still joins to their pins over Metal2 or Metal3
 # are routed again, every other net held (flow/trunks.tcl): each round's
 # access pass takes a group of them whose pin windows lie apart, and up to
-# eight repair passes route the nets in its violations again, a trunk only
+# sixteen repair passes route the nets in its violations again, a trunk only
 # within its windows. A round whose repairs do not come clean is dropped
 # and ends the loop, as does a round with no trunk left; there are eight
 # rounds at most.
 TRUNK_ROUNDS = 8
-TRUNK_REPAIRS = 8
+TRUNK_REPAIRS = 16
 
 $(MCA_BUILD)/8_trunks.odb: $(MCA_BUILD)/8_trunks.hash
 	rm -f $(MCA_BUILD)/8_trunks_round*

@@ -260,10 +260,11 @@ if { $pass == "access" } {
 # supply net is never routed, so a violation against one is repaired by
 # routing the signal nets in it. Nets without the rule are routed with no
 # obstruction; a trunk only ever with its windows, as in the access pass,
-# all such trunks together, in a pass of its own that comes after
-# every pass with other nets, since the obstructions would hold those to
-# the windows too. Trunks that wait are written beside the result and read
-# by the next pass. The pass repeats on its own violations, and a round
+# all such trunks together, in a pass of their own, since the obstructions
+# would hold other nets to the windows too. That pass comes first, and the
+# other nets wait for the next, so that they are routed after the trunks
+# have moved. Nets that wait are written beside the result and read by the
+# next pass. The pass repeats on its own violations, and a round
 # whose repairs do not come clean is dropped (flow/backend.mk). A violation
 # against a held net stays to the router's last iteration, and the next
 # repair releases that net, so a pass ends early too.
@@ -364,14 +365,33 @@ proc nets_near { boxes reach_um } {
   return $result
 }
 
-array set violated {}
+# How many reports in a row, up to this one, had each net in a violation.
+array set previous {}
 if { [file exists $before.violators] } {
   set file [open $before.violators]
-  foreach name [split [string trim [read $file]] \n] {
-    set violated($name) 1
+  foreach line [split [string trim [read $file]] \n] {
+    if { $line ne "" } {
+      lassign $line name count
+      set previous($name) $count
+    }
   }
   close $file
 }
+array set violated {}
+foreach nets $all_violations {
+  foreach name $nets {
+    if { [info exists previous($name)] } {
+      set violated($name) [expr {$previous($name) + 1}]
+    } else {
+      set violated($name) 1
+    }
+  }
+}
+set file [open $stem.violators w]
+foreach name [lsort [array names violated]] {
+  puts $file [list $name $violated($name)]
+}
+close $file
 array set repair {}
 set plain_boxes {}
 foreach nets $all_violations box $all_boxes {
@@ -407,24 +427,17 @@ foreach nets $all_violations box $all_boxes {
     set repair($name) 1
   }
   foreach name $plain {
-    if { [info exists violated($name)] } {
+    if { $violated($name) >= 3 } {
       lappend plain_boxes $box
       break
     }
   }
 }
-set file [open $stem.violators w]
-foreach nets $all_violations {
-  foreach name $nets {
-    puts $file $name
-  }
-}
-close $file
 # Two nets routed again together can trade a violation to and fro between
 # passes, each time against another held neighbour. So where a net without
-# the rule was in a violation of the last report too, the nets without the
-# rule near the new violation are routed again with it (within near_um of
-# its box).
+# the rule was in a violation of the last three reports, the nets without
+# the rule near the new violation are routed again with it (within near_um
+# of its box).
 set near_um 1.5
 set near_nets [nets_near $plain_boxes $near_um]
 foreach net $near_nets {
@@ -452,16 +465,16 @@ foreach name [lsort [array names repair]] {
     lappend plain $net
   }
 }
-if { [llength $plain] > 0 } {
+if { [llength $trunks] == 0 } {
   set nets $plain
-  set wait $trunks
+  set wait {}
   set obstruct list
   set windowed 0
 } else {
   # All of them at once: two trunks in one violation, routed one at a
   # time, each met the other held where it had been.
   set nets $trunks
-  set wait {}
+  set wait $plain
   set obstruct [list access_obstructions $nets $window_um]
   set windowed [llength $nets]
   # Removes the wires of the nets without the rule near the kept boxes.
