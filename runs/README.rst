@@ -260,3 +260,12 @@ A record of each run's cause and fix is in the file named in the last column.
      - 0 (main rules); 0 shorts, 0 antenna violations; SIGNOFF FAIL on the record of moved figures only, SIGNOFF PASS in ``signoff run --record`` on the same database; trunk stage left 3 trunks off Metal4 and Metal5 away from pins
      - 1,020,863
      - ``closure.rst``
+   * - trunk stage repair within the windows: scratch copies of the flow on the ECO run's ECO database, 4 threads, five tries (b50a38f to c483fd7)
+     - trunk stage
+     -
+     -
+     -
+     -
+     - 3 trunks left with the old repair; 4 with the first new one (round 4 dropped); 0 after six rounds in 64 min with c483fd7
+     -
+     - ``closure.rst``
