@@ -2,18 +2,16 @@ Rebab-MCA integration notes
 ===========================
 
 ``mca`` is the motion-compensated slice accumulator of the camera SoC, hardened as one flat IHP SG13G2 block at 115 MHz.
-It holds 58,055 placed standard cells (closing run) around eight RM_IHPSG13_1P_512x64 ring macros and two RM_IHPSG13_2P_256x32 tile macros, and it is timed for the AEC-Q100 Grade 1 overlay.
+It holds 58,019 placed standard cells (closing run) around eight RM_IHPSG13_1P_512x64 ring macros and two RM_IHPSG13_2P_256x32 tile macros, and it is timed for the AEC-Q100 Grade 1 overlay.
 These notes are for the SoC team that places the block.
 Ports, registers and protocols are in the Rebab-MCA interface, and the arithmetic and schedule in the Rebab-MCA specification.
 
-The figures and tables below are those of the trunk access run's database, whose RTL came before the register copies in the search (96 registers, Closure, section Register copies).
-The ECO run at 537ca68 (Closure, section ECO run) built the block from the current RTL and flow; its sign-off figures are in the README, and these notes have not been renewed from it.
+The figures and tables below are those of the sixth closing run's database (Closure, section Sixth closing run), from its final database, its sign-off report and the views written from it.
+That run is a fresh clone which ran ``make route`` at 64a1245 and then ``make signoff`` at c483fd7; the stages up to the routing have the same inputs at both commits, so ``make signoff`` took them as built and ran the ECO and every later stage.
 Views for the SoC are to be written with ``make views`` from the database that is handed over.
 
-The sign-off command passed on the trunk access run's database (SIGNOFF PASS), and so did every check of the project, the clock trunk check among them (see What was run and what was not).
-Figures marked "closing run" below come from the trunk access run (Closure, section Trunk access run): the third closing run's build, from a fresh clone of c57e3d3, with the trunk access stage of 5c0e331 run after its ECO, and from its final database, its sign-off report and the views written from it.
-The fourth closing run (Closure, section Fourth closing run), from a fresh clone through the ECO and then at 7075053, gave the same final database and DEF byte for byte.
-The stage rerouted clock trunks only, so the netlist, the pins, the scan chains and the feed points are those of the third closing run.
+The sign-off command passed on that database (SIGNOFF PASS), and so did every check of the project, the clock trunk check among them (see What was run and what was not).
+Figures marked "closing run" below come from it.
 
 Outline
 -------
@@ -184,7 +182,7 @@ If the SoC grid has another pitch or offset, the constants are set to it, the fi
 IR drop
 ~~~~~~~
 
-Sign-off analyses the static drop at the typical corner (1.20 V, 25 °C), with the workload power of 71.5 mW (closing run) and ideal supplies at the feed points.
+Sign-off analyses the static drop at the typical corner (1.20 V, 25 °C), with the workload power of 71.9 mW (closing run) and ideal supplies at the feed points.
 
 .. list-table::
    :header-rows: 1
@@ -195,13 +193,13 @@ Sign-off analyses the static drop at the typical corner (1.20 V, 25 °C), with t
      - Left for the SoC grid
      - Source
    * - VDD
-     - 0.67% (8.1 mV)
-     - 2.33% (about 27.9 mV)
-     - closing run (flow at 5c0e331), sign-off ir
+     - 0.61% (7.3 mV)
+     - 2.39% (about 28.7 mV)
+     - closing run (flow at c483fd7), sign-off ir
    * - VSS
-     - 0.10% (1.2 mV)
-     - 2.90% (about 34.8 mV)
-     - closing run (flow at 5c0e331), sign-off ir
+     - 0.07% (0.8 mV)
+     - 2.93% (about 35.2 mV)
+     - closing run (flow at c483fd7), sign-off ir
 
 The budget is 3% of the supply per rail (``ir_drop_pct`` in ``signoff/mca.limits.toml``).
 The static drop of the SoC grid from its supply to the feed points has to stay within the share left above.
@@ -254,7 +252,7 @@ The hand-off SDC propagates all three clocks, and the timing models carry the in
 The SoC times the block with propagated clocks and balances its clock tree against these figures.
 Min and max span the clock arrivals inside the block, and both include the grade derates (see Timing).
 
-.. list-table:: Insertion delay, rising edge, ns (closing-run timing models ``mca_slow.lib`` and ``mca_fast.lib``, flow at 5c0e331)
+.. list-table:: Insertion delay, rising edge, ns (closing-run timing models ``mca_slow.lib`` and ``mca_fast.lib``, flow at c483fd7)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -264,24 +262,24 @@ Min and max span the clock arrivals inside the block, and both include the grade
      - Fast, min
      - Fast, max
    * - ``core_clk``
-     - 1.279
-     - 3.489
-     - 0.585
-     - 1.591
+     - 1.220
+     - 3.318
+     - 0.564
+     - 1.508
    * - ``ctrl_clk``
-     - 2.742
-     - 3.184
-     - 1.250
-     - 1.462
+     - 2.755
+     - 3.188
+     - 1.258
+     - 1.461
    * - ``sensor_clk``
-     - 1.499
-     - 1.791
-     - 0.668
-     - 0.808
+     - 1.522
+     - 1.868
+     - 0.673
+     - 0.851
 
 The port budgets below count from the mean clock arrival at the registers on port paths.
 
-.. list-table:: Mean arrival at the port registers, ns (sign-off clocks, closing run, flow at 5c0e331)
+.. list-table:: Mean arrival at the port registers, ns (sign-off clocks, closing run, flow at c483fd7)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -290,17 +288,17 @@ The port budgets below count from the mean clock arrival at the registers on por
      - Typical (1.20 V, 25 °C)
      - Fast (1.32 V, -40 °C)
    * - ``core_clk`` (236 registers)
-     - 2.990
-     - 1.918
-     - 1.328
+     - 2.969
+     - 1.906
+     - 1.319
    * - ``ctrl_clk`` (74 registers)
-     - 3.197
-     - 2.049
-     - 1.436
+     - 3.219
+     - 2.062
+     - 1.444
    * - ``sensor_clk`` (33 registers)
-     - 1.865
-     - 1.192
-     - 0.811
+     - 1.890
+     - 1.210
+     - 0.825
 
 Resets
 ------
@@ -472,7 +470,7 @@ All flops of the block are scan flops (``flow/scan_insert.tcl``), stitched into 
 No chain inverts its data.
 The first stage of a synchronizer sits next to its second stage on the chain.
 
-.. list-table:: Scan chains (closing run, flow at 5c0e331, as ``tests/scan/scan_shift.py`` traces the netlist)
+.. list-table:: Scan chains (closing run, flow at c483fd7, as ``tests/scan/scan_shift.py`` traces the netlist)
    :header-rows: 1
    :widths: 12 24 16 24 24
 
@@ -483,32 +481,32 @@ The first stage of a synchronizer sits next to its second stage on the chain.
      - Scan out
    * - 0
      - ``core_clk``
-     - 1,083
+     - 1,098
      - ``scan_in[0]``
      - ``scan_out[0]``
    * - 1
      - ``core_clk``
-     - 1,083
+     - 1,098
      - ``scan_in[1]``
      - ``scan_out[1]``
    * - 2
      - ``core_clk``
-     - 1,083
+     - 1,098
      - ``scan_in[2]``
      - ``scan_out[2]``
    * - 3
      - ``core_clk``
-     - 1,083
+     - 1,098
      - ``scan_in[3]``
      - ``scan_out[3]``
    * - 4
      - ``core_clk``
-     - 1,083
+     - 1,098
      - ``scan_in[4]``
      - ``scan_out[4]``
    * - 5
      - ``core_clk``
-     - 1,079
+     - 1,097
      - ``scan_in[5]``
      - ``scan_out[5]``
    * - 6
@@ -522,7 +520,7 @@ The first stage of a synchronizer sits next to its second stage on the chain.
      - ``scan_in[7]``
      - ``scan_out[7]``
 
-The chains hold 7,349 flops in all.
+The chains hold 7,442 flops in all.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -547,29 +545,29 @@ The chains hold 7,349 flops in all.
 In the SoC, ``scan_mode`` and ``scan_en`` are tied or driven low in functional operation, as the models and ``mca.sdc`` assume.
 With ``scan_mode`` high the clock gates are open, the reset synchronizers are bypassed and the reset ports drive the flops directly.
 The three reset ports are therefore held high while the chains shift.
-The shift mode met setup and hold at all three corners in the closing run, with a worst hold slack of +0.054 ns at the fast corner.
+The shift mode met setup and hold at all three corners in the closing run, with a worst hold slack of +0.040 ns at the fast corner.
 The scan shift check of the project passed all eight chains of the closing-run netlist in simulation, with the resets held high and 100 ps from clock to output on each flop.
 No capture mode is constrained, and no test patterns or fault coverage were produced.
 
 What was run and what was not
 -----------------------------
 
-.. list-table:: Closing run (flow at 5c0e331)
+.. list-table:: Sixth closing run (flow at c483fd7)
    :header-rows: 1
    :widths: 28 72
 
    * - Item
      - State
    * - Sign-off
-     - SIGNOFF PASS, 30 checks passed, 4 not applicable, in ``make signoff`` and in the release run on the closing run's database (Closure, section Trunk access run; release 1.2)
+     - SIGNOFF PASS, 30 checks passed, 4 not applicable, in ``make signoff`` (Closure, section Sixth closing run); no release run has been made on this database
    * - Setup, slow corner, ``func``
-     - met, worst +0.272 ns (``u_search.u_control.row_select[44]`` to an engine's ``sad[15]``)
+     - met, worst +0.081 ns (``u_search.u_control.row_select[2]`` to an engine's ``sad[15]``)
    * - Hold, all corners and modes
-     - met, worst +0.054 ns at the fast corner
+     - met, worst +0.040 ns at the fast corner
    * - Electrical, every corner and mode
-     - no slew, capacitance or fanout limit exceeded (worst slew 0.799 ns against 0.9 ns)
+     - no slew, capacitance or fanout limit exceeded (worst slew 0.816 ns against 0.9 ns)
    * - Clock slew at register pins, typical corner
-     - met, worst 53.6 ps against 150 ps
+     - met, worst 113.1 ps against 150 ps
    * - DRC
      - the main rule set of the kit (590 KLayout rules) clean, the extra rule set not run
    * - LVS
@@ -579,9 +577,9 @@ What was run and what was not
    * - Metal density
      - not checked
    * - Project checks
-     - clock slew, trunks, utilization, power sources, scan shift, four-state reset and the views check pass; all 864 clock trunks are on Metal4 and Metal5 at the doubled rule, below Metal4 only within 5 um of their pins
+     - clock slew, trunks, utilization, power sources, scan shift, four-state reset and the views check pass; all 872 clock trunks are on Metal4 and Metal5 at the doubled rule, below Metal4 only within 5 um of their pins
 
-Nothing is open in the sign-off or in the project's checks. Three endpoints lie within 0.3 ns of the period (Closure, section Trunk access run).
+Nothing is open in the sign-off or in the project's checks. The worst setup path has +0.081 ns; the groups of paths within 0.3 ns of the period are named in Closure, section Register copies.
 
 The extra DRC rule set of the kit is left out (``decks.extra_rules = false`` in ``signoff/mca.toml``), as a release run of a design over 10,000 cells does.
 On an earlier database of this die two of its six parts had not finished after 1 h 54 min (First full pass, section Pass 1).
@@ -593,7 +591,7 @@ The SRAMs are macros of the kit and enter the checks through the views of the ki
 DRC and LVS check their pins and the metal around them, not their inside.
 Their timing comes from the Liberty files of the kit, whose fast view is at -55 °C against -40 °C for the standard cells.
 Power and IR drop were analysed at the typical corner only, where the SRAMs count by the energies of their Liberty views and draw their current at their abstract supply pins.
-The SRAM share of the power figure (5.11 mW of 71.5 mW in the closing run) and the drop inside the macros are estimates.
+The SRAM share of the power figure (5.11 mW of 71.9 mW in the closing run) and the drop inside the macros are estimates.
 
 Hand-off views
 --------------

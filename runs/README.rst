@@ -269,3 +269,12 @@ A record of each run's cause and fix is in the file named in the last column.
      - 3 trunks left with the old repair; 4 with the first new one (round 4 dropped); 0 after six rounds in 64 min with c483fd7
      -
      - ``closure.rst``
+   * - sixth closing run: fresh clone, ``make route`` at 64a1245, then ``make signoff`` at c483fd7 (ECO, trunk stage with the repair within the windows, finish, sign-off, own checks, views)
+     - sign-off
+     - +0.081
+     - 0
+     - +0.040 (fast)
+     - 0
+     - 0 (main rules); SIGNOFF PASS (30 checks); every own check passes, the trunk check with 0 of 872 trunks off Metal4 and Metal5 away from their pins
+     - 1,020,950
+     - ``closure.rst``
