@@ -559,7 +559,7 @@ What was run and what was not
    * - Item
      - State
    * - Sign-off
-     - SIGNOFF PASS, 30 checks passed, 4 not applicable, in ``make signoff`` (Closure, section Sixth closing run); no release run has been made on this database
+     - SIGNOFF PASS, 30 checks passed, 4 not applicable, in ``make signoff`` and in the release run on the same database (Closure, section Sixth closing run; release 1.3)
    * - Setup, slow corner, ``func``
      - met, worst +0.081 ns (``u_search.u_control.row_select[2]`` to an engine's ``sad[15]``)
    * - Hold, all corners and modes

@@ -278,3 +278,12 @@ A record of each run's cause and fix is in the file named in the last column.
      - 0 (main rules); SIGNOFF PASS (30 checks); every own check passes, the trunk check with 0 of 872 trunks off Metal4 and Metal5 away from their pins
      - 1,020,950
      - ``closure.rst``
+   * - release 1.3: ``signoff run --release`` on the sixth closing run's final database (at 5fcf8d7)
+     - release
+     - +0.081
+     - 0
+     - +0.040 (fast)
+     - 0
+     - 0 (main rules); SIGNOFF PASS
+     - 1,020,950
+     - ``release_1_3.rst``
