@@ -413,13 +413,15 @@ That track can lie up to about ten 0.48 um tracks from the pin, so wires below M
 A longer wire there is routing rather than access.
 
 The detailed router does not hold to that by itself: it widens guides to whole 7.2 um gcells and charges a wire outside them only twice its length, so it joins a pin to a trunk wire a few micrometres away on Metal3 rather than through two more vias.
-The trunk access stage (``flow/trunks.tcl``, after the ECO) therefore routes each trunk that still has such a wire again, with every other net held as fixed shapes and Metal1 to Metal3 obstructed except in a window of 1.6 um around each of the trunk's pins.
+The trunk access stage (``flow/trunks.tcl``, between the routing and the ECO) therefore routes each trunk that still has such a wire again, with every other net held as fixed shapes and Metal1 to Metal3 obstructed except in a window of 1.6 um around each of the trunk's pins.
 Two windows of one trunk merge only where their pins lie less than 3.2 um apart, so a Metal3 wire from one pin to the other is short enough for the 5 um allowance; the trunk check confirms it on the final database.
 Windows of different trunks must not meet, or one trunk could run through another's window: each access pass takes only trunks whose windows, widened by 2 um, lie apart, and the stage repeats for the rest.
 Held neighbours cannot move out of the way of a new pin stack, so each access pass is followed by repair passes that route the nets in its violations again until none is left; a round whose repairs do not come clean is dropped.
 A repair pass takes the nets without the trunk rule in each violation, and where one of them was in a violation of the last three passes, their neighbours within 1.5 um of it, and routes them with no obstruction.
 A trunk is routed again only where every signal net of a violation is a trunk, and then only within its windows, in a pass of its own before those of the other nets, with every such trunk at once; the wires of the other nets within 5 um of such a violation are removed first, and the next pass routes them with the rest.
 So no repair pass gives a trunk a wire below Metal4 away from its pins, and a round leaves no new trunks for the next.
+The stage ends with an antenna pass and an extraction, and the ECO then repairs timing on that database: the trunk stage routes trunks, their neighbours and the nets in its violations again, and with the stage after the ECO its changes reached sign-off unrepaired (sixth closing run: setup +0.123 ns after the ECO, +0.081 ns at sign-off).
+The ECO's own route and repair passes keep a trunk within its windows in the same way, so the trunk check still holds after it.
 
 Unit boundaries
 ---------------

@@ -18,12 +18,12 @@ $(MCA_BUILD)/6_cts.hash: $(MCA_BUILD)/5_place.odb $(OVERLAY) FORCE
 	$(call input_hash,$(MCA_BUILD)/5_place.odb $(MCA_SDC) $(OVERLAY) $(ROUTING_OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/cts.tcl)
 $(MCA_BUILD)/7_route.hash: $(MCA_BUILD)/6_cts.odb FORCE
 	$(call input_hash,$(MCA_BUILD)/6_cts.odb $(MCA_SDC) $(OVERLAY) $(ROUTING_OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/route.tcl)
-$(MCA_BUILD)/8_eco.hash: $(MCA_BUILD)/7_route.odb FORCE
-	$(call input_hash,$(MCA_BUILD)/7_route.odb $(MCA_BUILD)/7_route_slow.spef $(MCA_BUILD)/7_route_fast.spef $(MCA_SDC) $(OVERLAY) $(ROUTING_OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_round.sh $(FLOW_DIR)/hold.tcl $(FLOW_DIR)/trunks.tcl)
-$(MCA_BUILD)/8_trunks.hash: $(MCA_BUILD)/8_eco.odb FORCE
-	$(call input_hash,$(MCA_BUILD)/8_eco.odb $(MCA_SDC) $(OVERLAY) $(ROUTING_OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/trunks.tcl $(FLOW_DIR)/hold.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_round.sh)
-$(MCA_BUILD)/9_final.hash: $(MCA_BUILD)/8_trunks.odb FORCE
-	$(call input_hash,$(MCA_BUILD)/8_trunks.odb $(MCA_SDC) $(OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/finish.tcl)
+$(MCA_BUILD)/8_trunks.hash: $(MCA_BUILD)/7_route.odb FORCE
+	$(call input_hash,$(MCA_BUILD)/7_route.odb $(MCA_SDC) $(OVERLAY) $(ROUTING_OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/trunks.tcl $(FLOW_DIR)/hold.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_round.sh)
+$(MCA_BUILD)/8_eco.hash: $(MCA_BUILD)/8_trunks.odb FORCE
+	$(call input_hash,$(MCA_BUILD)/8_trunks.odb $(MCA_BUILD)/8_trunks_slow.spef $(MCA_BUILD)/8_trunks_fast.spef $(MCA_SDC) $(OVERLAY) $(ROUTING_OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_round.sh $(FLOW_DIR)/hold.tcl $(FLOW_DIR)/trunks.tcl)
+$(MCA_BUILD)/9_final.hash: $(MCA_BUILD)/8_eco.odb FORCE
+	$(call input_hash,$(MCA_BUILD)/8_eco.odb $(MCA_SDC) $(OVERLAY) $(BACKEND_TCL) $(FLOW_DIR)/finish.tcl)
 $(MCA_BUILD)/9_final.gds.hash: $(MCA_BUILD)/9_final.odb FORCE
 	$(call input_hash,$(MCA_BUILD)/9_final.def $(FLOW_DIR)/gds.py)
 
@@ -40,28 +40,6 @@ $(MCA_BUILD)/6_cts.odb: $(MCA_BUILD)/6_cts.hash
 $(MCA_BUILD)/7_route.odb: $(MCA_BUILD)/7_route.hash
 	$(call backend_stage,route.tcl,$(MCA_BUILD)/6_cts.odb)
 
-# ECO LOOP
-# Each round repairs what the last extraction shows and routes only the
-# nets that it changed, with every other net held (flow/eco_round.sh). A
-# round with nothing to repair ends the loop, and the last routed round
-# becomes the ECO's database; there are four rounds at most.
-ECO_ROUNDS = 4
-
-$(MCA_BUILD)/8_eco.odb: $(MCA_BUILD)/8_eco.hash
-	rm -f $(MCA_BUILD)/8_eco_round*
-	@last=$(MCA_BUILD)/7_route; converged=0; \
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  out=$(MCA_BUILD)/8_eco_round$$round; \
-	  OPENROAD="$(OPENROAD)" FLOW_DIR=$(FLOW_DIR) MCA_SDC=$(MCA_SDC) sh $(FLOW_DIR)/eco_round.sh $$last $$out > $$out.lines \
-	    || { cat $$out.lines; exit 1; }; \
-	  sed "s/^/round $$round: /" $$out.lines; \
-	  if grep -q '^ECO converged' $${out}_repair.log; then converged=1; break; fi; \
-	  last=$$out; \
-	done; \
-	if [ $$converged = 0 ]; then echo "ECO: stopped after $(ECO_ROUNDS) rounds, none of which began with nothing to repair; the last round's own figures are above"; fi; \
-	cp $$last.odb $@ && cp $${last}_slow.spef $(MCA_BUILD)/8_eco_slow.spef && cp $${last}_fast.spef $(MCA_BUILD)/8_eco_fast.spef \
-	  && cat $(MCA_BUILD)/8_eco_round*.log > $(MCA_BUILD)/8_eco.log
-
 # TRUNK ACCESS
 # Trunks that the router still joins to their pins over Metal2 or Metal3
 # are routed again, every other net held (flow/trunks.tcl): each round's
@@ -69,13 +47,15 @@ $(MCA_BUILD)/8_eco.odb: $(MCA_BUILD)/8_eco.hash
 # sixteen repair passes route the nets in its violations again, a trunk only
 # within its windows. A round whose repairs do not come clean is dropped
 # and ends the loop, as does a round with no trunk left; there are eight
-# rounds at most.
+# rounds at most. The stage runs on the routed database, ahead of the ECO,
+# so that the ECO repairs what its routing changes; it ends with an antenna
+# pass and an extraction, which the ECO's first round reads.
 TRUNK_ROUNDS = 8
 TRUNK_REPAIRS = 16
 
 $(MCA_BUILD)/8_trunks.odb: $(MCA_BUILD)/8_trunks.hash
 	rm -f $(MCA_BUILD)/8_trunks_round*
-	@last=$(MCA_BUILD)/8_eco; \
+	@last=$(MCA_BUILD)/7_route; \
 	for round in $$(seq 1 $(TRUNK_ROUNDS)); do \
 	  out=$(MCA_BUILD)/8_trunks_round$$round; \
 	  MCA_TRUNK_PASS=access MCA_IN=$$last.odb MCA_OUT=$${out}_access.odb MCA_SDC=$(MCA_SDC) \
@@ -95,10 +75,38 @@ $(MCA_BUILD)/8_trunks.odb: $(MCA_BUILD)/8_trunks.hash
 	done; \
 	OPENROAD="$(OPENROAD)" FLOW_DIR=$(FLOW_DIR) MCA_SDC=$(MCA_SDC) sh $(FLOW_DIR)/eco_round.sh $$last $(MCA_BUILD)/8_trunks_round_antennas antennas \
 	  | sed "s/^/antennas: /"; \
-	cp $(MCA_BUILD)/8_trunks_round_antennas.odb $@ && cat $(MCA_BUILD)/8_trunks_round*.log > $(MCA_BUILD)/8_trunks.log
+	MCA_ECO_PASS=extract MCA_REPORT_STAGE=trunks MCA_IN=$(MCA_BUILD)/8_trunks_round_antennas.odb MCA_OUT=$(MCA_BUILD)/8_trunks_round_extract.odb MCA_SDC=$(MCA_SDC) \
+	  $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(MCA_BUILD)/8_trunks_round_extract.log 2>&1 || { tail -20 $(MCA_BUILD)/8_trunks_round_extract.log; exit 1; }; \
+	grep -h -E '^(TIMING|ANTENNA)' $(MCA_BUILD)/8_trunks_round_extract.log; \
+	cp $(MCA_BUILD)/8_trunks_round_extract.odb $@ && cp $(MCA_BUILD)/8_trunks_round_extract_slow.spef $(MCA_BUILD)/8_trunks_slow.spef \
+	  && cp $(MCA_BUILD)/8_trunks_round_extract_fast.spef $(MCA_BUILD)/8_trunks_fast.spef \
+	  && cat $(MCA_BUILD)/8_trunks_round*.log > $(MCA_BUILD)/8_trunks.log
+
+# ECO LOOP
+# Each round, from the trunk stage's database on, repairs what the last
+# extraction shows and routes only the nets that it changed, with every
+# other net held (flow/eco_round.sh). A round with nothing to repair ends
+# the loop, and the last routed round becomes the ECO's database; there
+# are four rounds at most.
+ECO_ROUNDS = 4
+
+$(MCA_BUILD)/8_eco.odb: $(MCA_BUILD)/8_eco.hash
+	rm -f $(MCA_BUILD)/8_eco_round*
+	@last=$(MCA_BUILD)/8_trunks; converged=0; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  out=$(MCA_BUILD)/8_eco_round$$round; \
+	  OPENROAD="$(OPENROAD)" FLOW_DIR=$(FLOW_DIR) MCA_SDC=$(MCA_SDC) sh $(FLOW_DIR)/eco_round.sh $$last $$out > $$out.lines \
+	    || { cat $$out.lines; exit 1; }; \
+	  sed "s/^/round $$round: /" $$out.lines; \
+	  if grep -q '^ECO converged' $${out}_repair.log; then converged=1; break; fi; \
+	  last=$$out; \
+	done; \
+	if [ $$converged = 0 ]; then echo "ECO: stopped after $(ECO_ROUNDS) rounds, none of which began with nothing to repair; the last round's own figures are above"; fi; \
+	cp $$last.odb $@ && cp $${last}_slow.spef $(MCA_BUILD)/8_eco_slow.spef && cp $${last}_fast.spef $(MCA_BUILD)/8_eco_fast.spef \
+	  && cat $(MCA_BUILD)/8_eco_round*.log > $(MCA_BUILD)/8_eco.log
 
 $(MCA_BUILD)/9_final.odb: $(MCA_BUILD)/9_final.hash
-	$(call backend_stage,finish.tcl,$(MCA_BUILD)/8_trunks.odb)
+	$(call backend_stage,finish.tcl,$(MCA_BUILD)/8_eco.odb)
 
 # GDS
 # KLayout streams the DEF with the kit's layer map and merges the standard

@@ -116,13 +116,19 @@ if { $pass == "antenna" } {
   exit 0
 }
 
+# The trunk stage ends with this pass too, and names its figures with
+# MCA_REPORT_STAGE.
 if { $pass == "extract" } {
+  set label eco
+  if { [info exists ::env(MCA_REPORT_STAGE)] } {
+    set label $::env(MCA_REPORT_STAGE)
+  }
   check_antennas -report_file $stem.antenna.rpt
   check_placement -verbose
   write_db $::env(MCA_OUT)
   extract_corners $stem
-  report_stage eco
-  report_timing_summary eco
+  report_stage $label
+  report_timing_summary $label
   exit 0
 }
 

@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 # The detailed router joins a trunk's pin to a trunk wire a few micrometres
 # away on Metal2 or Metal3 rather than through two more vias: a wire off its
 # guide costs it only twice its length. In the access pass, each trunk that
-# still has such a wire after the ECO is routed again, with every other net
+# still has such a wire after routing is routed again, with every other net
 # held and Metal1 to Metal3 closed to it outside a window around each of its
 # pins. The window is smaller than the 5 um that the trunk check allows.
 # Against held neighbours a few of the new pin stacks cannot keep their
