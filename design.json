@@ -88,7 +88,7 @@
       "+test=truncate +case=neighbours",
       "+test=stalls +case=far +seed=2",
       "+test=init +case=init",
-      "+test=overrun +case=workload +next=roll_up",
+      "+test=overrun +case=workload +next=roll_up +last=start_down",
       "+test=registers +case=empty",
       "+test=sensor_reset +case=threshold +seed=3 +verilator+rand+reset+2",
       "+test=core_reset +case=workload +blocks=40 +seed=4 +verilator+rand+reset+2",

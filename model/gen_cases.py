@@ -29,6 +29,7 @@ CASES = {
     "init": {**WORKLOAD, "seed": 6, "init": 1, "start_vx": 2, "start_vy": -1, "blocks": 80},
     "threshold": {**WORKLOAD, "seed": 7, "threshold": 65535, "blocks": 40},
     "roll_centred": {**ROLL_DOWN, "seed": 8, "start_vy": -1},
+    "start_down": {**WORKLOAD, "seed": 16, "mx": 0, "my": 2, "start_vy": 1, "threshold": 21600, "blocks": 40},
 }
 
 

@@ -937,6 +937,11 @@ module mca_tb;
   // Part 2: the next case, a roll whose windows step down by a row from block 74 to block 75,
   // with rows 34 to 36 short and rows up to 46. Block 74's search reads of its top row 14 become
   // overruns, while block 75, one row lower, never meets an overrun rule.
+  // Part 3, with +last: a case whose start vector points one row down, compared over band 0 after
+  // 173 blocks, so its block 0 runs on the second chain copy. That block is prepared while the
+  // writer is on row 0, and its window row 1 is slice row 1, whose ring storage still holds row 33
+  // of part 2. The case's THRESHOLD lies between block 0's centre SAD with the slice's row 1 and
+  // with the stale row, so a window row read before the writer reaches it moves block 0's vector.
   task automatic overrun_part(input int index, input int bin, input int short_row, input int short_count,
                               input int short_line, input int last_row, output int plan);
     case_params_t p;
@@ -978,8 +983,10 @@ module mca_tb;
     int plan_m;
     int plan_b;
     int bin_b;
+    int plan_c;
     int s;
     string next_case;
+    string last_case;
     load_case(0, case_name);
     if (!$value$plusargs("next=%s", next_case))
       next_case = "roll_up";
@@ -1018,6 +1025,33 @@ module mca_tb;
     if (!u_dma.ended[s] || u_dma.end_tiles[s] != 13)
       fail($sformatf("slice of 13 blocks ended %0d with %0d tiles", u_dma.ended[s], u_dma.end_tiles[s]));
     expect_status_bit(STATUS_TRUNCATED, 1, "slice of 13 blocks cut by the next marker");
+
+    // part 3
+    // Part 1 no longer fetches, so its case slot takes the last case.
+    if ($value$plusargs("last=%s", last_case)) begin
+      load_case(0, last_case);
+      program_case(params[0], params[0].bin);
+      clear_status();
+      plan_c = u_dma.expect_slice(params[0].bin, 0, CHECK_EXACT, blocks_to_check(0));
+      u_dma.time_plan(plan_c);
+      send_blank(params[1]);
+      fork
+        send_rows(params[0], params[0].bin, 0, RING_ROWS - 1, 1, -1);
+      join_none
+
+      wait_end(plan_b, 2 * params[0].line_clocks * (params[0].blank_lines + 4), "slice of part 2");
+      s = u_dma.slice_of_plan(plan_b);
+      if (u_dma.end_tiles[s] != 2 * BLOCKS_PER_BAND)
+        fail($sformatf("slice of part 2 ended with %0d tiles, 80 were written back", u_dma.end_tiles[s]));
+      expect_status_bit(STATUS_TRUNCATED, 1, "slice of part 2 cut by the next marker");
+
+      wait_tiles(plan_c, blocks_to_check(0), slice_cycles(params[0], BLOCKS_PER_BAND), "slice after part 2");
+      $display("cycle %0d: %0d tiles of the slice after part 2 checked", core_cycle, blocks_to_check(0));
+      expect_no_overrun("slice after part 2");
+      check_start_rule(0, blocks_to_check(0));
+      check_progress(plan_c, 0);
+      report_latency();
+    end
     finish_pass();
   endtask
 
