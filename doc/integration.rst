@@ -2,12 +2,12 @@ Rebab-MCA integration notes
 ===========================
 
 ``mca`` is the motion-compensated slice accumulator of the camera SoC, hardened as one flat IHP SG13G2 block at 115 MHz.
-It holds 58,019 placed standard cells (closing run) around eight RM_IHPSG13_1P_512x64 ring macros and two RM_IHPSG13_2P_256x32 tile macros, and it is timed for the AEC-Q100 Grade 1 overlay.
+It holds 58,031 placed standard cells (closing run) around eight RM_IHPSG13_1P_512x64 ring macros and two RM_IHPSG13_2P_256x32 tile macros, and it is timed for the AEC-Q100 Grade 1 overlay.
 These notes are for the SoC team that places the block.
 Ports, registers and protocols are in the Rebab-MCA interface, and the arithmetic and schedule in the Rebab-MCA specification.
 
-The figures and tables below are those of the sixth closing run's database (Closure, section Sixth closing run), from its final database, its sign-off report and the views written from it.
-That run is a fresh clone which ran ``make route`` at 64a1245 and then ``make signoff`` at c483fd7; the stages up to the routing have the same inputs at both commits, so ``make signoff`` took them as built and ran the ECO and every later stage.
+The figures and tables below are those of the seventh closing run's database (Closure, section Seventh closing run), from its final database, its sign-off report and the views written from it.
+That run is one ``make signoff`` in a fresh clone at 201778a, from synthesis to the views.
 Views for the SoC are to be written with ``make views`` from the database that is handed over.
 
 The sign-off command passed on that database (SIGNOFF PASS), and so did every check of the project, the clock trunk check among them (see What was run and what was not).
@@ -193,13 +193,13 @@ Sign-off analyses the static drop at the typical corner (1.20 V, 25 °C), with t
      - Left for the SoC grid
      - Source
    * - VDD
-     - 0.61% (7.3 mV)
-     - 2.39% (about 28.7 mV)
-     - closing run (flow at c483fd7), sign-off ir
+     - 0.60% (7.3 mV)
+     - 2.40% (about 28.7 mV)
+     - closing run (flow at 201778a), sign-off ir
    * - VSS
      - 0.07% (0.8 mV)
      - 2.93% (about 35.2 mV)
-     - closing run (flow at c483fd7), sign-off ir
+     - closing run (flow at 201778a), sign-off ir
 
 The budget is 3% of the supply per rail (``ir_drop_pct`` in ``signoff/mca.limits.toml``).
 The static drop of the SoC grid from its supply to the feed points has to stay within the share left above.
@@ -252,7 +252,7 @@ The hand-off SDC propagates all three clocks, and the timing models carry the in
 The SoC times the block with propagated clocks and balances its clock tree against these figures.
 Min and max span the clock arrivals inside the block, and both include the grade derates (see Timing).
 
-.. list-table:: Insertion delay, rising edge, ns (closing-run timing models ``mca_slow.lib`` and ``mca_fast.lib``, flow at c483fd7)
+.. list-table:: Insertion delay, rising edge, ns (closing-run timing models ``mca_slow.lib`` and ``mca_fast.lib``, flow at 201778a)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -262,24 +262,24 @@ Min and max span the clock arrivals inside the block, and both include the grade
      - Fast, min
      - Fast, max
    * - ``core_clk``
-     - 1.220
-     - 3.318
-     - 0.564
-     - 1.508
+     - 1.245
+     - 3.320
+     - 0.579
+     - 1.509
    * - ``ctrl_clk``
      - 2.755
      - 3.188
      - 1.258
      - 1.461
    * - ``sensor_clk``
-     - 1.522
-     - 1.868
-     - 0.673
-     - 0.851
+     - 1.521
+     - 1.873
+     - 0.672
+     - 0.857
 
 The port budgets below count from the mean clock arrival at the registers on port paths.
 
-.. list-table:: Mean arrival at the port registers, ns (sign-off clocks, closing run, flow at c483fd7)
+.. list-table:: Mean arrival at the port registers, ns (sign-off clocks, closing run, flow at 201778a)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -288,9 +288,9 @@ The port budgets below count from the mean clock arrival at the registers on por
      - Typical (1.20 V, 25 °C)
      - Fast (1.32 V, -40 °C)
    * - ``core_clk`` (236 registers)
-     - 2.969
-     - 1.906
-     - 1.319
+     - 2.971
+     - 1.908
+     - 1.321
    * - ``ctrl_clk`` (74 registers)
      - 3.219
      - 2.062
@@ -298,7 +298,7 @@ The port budgets below count from the mean clock arrival at the registers on por
    * - ``sensor_clk`` (33 registers)
      - 1.890
      - 1.210
-     - 0.825
+     - 0.824
 
 Resets
 ------
@@ -470,7 +470,7 @@ All flops of the block are scan flops (``flow/scan_insert.tcl``), stitched into 
 No chain inverts its data.
 The first stage of a synchronizer sits next to its second stage on the chain.
 
-.. list-table:: Scan chains (closing run, flow at c483fd7, as ``tests/scan/scan_shift.py`` traces the netlist)
+.. list-table:: Scan chains (closing run, flow at 201778a, as ``tests/scan/scan_shift.py`` traces the netlist)
    :header-rows: 1
    :widths: 12 24 16 24 24
 
@@ -545,27 +545,27 @@ The chains hold 7,442 flops in all.
 In the SoC, ``scan_mode`` and ``scan_en`` are tied or driven low in functional operation, as the models and ``mca.sdc`` assume.
 With ``scan_mode`` high the clock gates are open, the reset synchronizers are bypassed and the reset ports drive the flops directly.
 The three reset ports are therefore held high while the chains shift.
-The shift mode met setup and hold at all three corners in the closing run, with a worst hold slack of +0.040 ns at the fast corner.
+The shift mode met setup and hold at all three corners in the closing run, with a worst hold slack of +0.043 ns at the fast corner.
 The scan shift check of the project passed all eight chains of the closing-run netlist in simulation, with the resets held high and 100 ps from clock to output on each flop.
 No capture mode is constrained, and no test patterns or fault coverage were produced.
 
 What was run and what was not
 -----------------------------
 
-.. list-table:: Sixth closing run (flow at c483fd7)
+.. list-table:: Seventh closing run (flow at 201778a)
    :header-rows: 1
    :widths: 28 72
 
    * - Item
      - State
    * - Sign-off
-     - SIGNOFF PASS, 30 checks passed, 4 not applicable, in ``make signoff`` and in the release run on the same database (Closure, section Sixth closing run; release 1.3)
+     - SIGNOFF PASS, 30 checks passed, 4 not applicable, in ``make signoff`` and in the release run on the same database (Closure, section Seventh closing run; release 1.4)
    * - Setup, slow corner, ``func``
-     - met, worst +0.081 ns (``u_search.u_control.row_select[2]`` to an engine's ``sad[15]``)
+     - met, worst +0.109 ns (``u_search.u_array.delay_q[1]`` to an engine's ``sad[9]``)
    * - Hold, all corners and modes
-     - met, worst +0.040 ns at the fast corner
+     - met, worst +0.043 ns at the fast corner
    * - Electrical, every corner and mode
-     - no slew, capacitance or fanout limit exceeded (worst slew 0.816 ns against 0.9 ns)
+     - no slew, capacitance or fanout limit exceeded (worst slew 0.809 ns against 0.9 ns)
    * - Clock slew at register pins, typical corner
      - met, worst 113.1 ps against 150 ps
    * - DRC
@@ -579,7 +579,7 @@ What was run and what was not
    * - Project checks
      - clock slew, trunks, utilization, power sources, scan shift, four-state reset and the views check pass; all 872 clock trunks are on Metal4 and Metal5 at the doubled rule, below Metal4 only within 5 um of their pins
 
-Nothing is open in the sign-off or in the project's checks. The worst setup path has +0.081 ns; the groups of paths within 0.3 ns of the period are named in Closure, section Register copies.
+Nothing is open in the sign-off or in the project's checks. The worst setup path has +0.109 ns; the groups of paths within 0.3 ns of the period are named in Closure, section Register copies.
 
 The extra DRC rule set of the kit is left out (``decks.extra_rules = false`` in ``signoff/mca.toml``), as a release run of a design over 10,000 cells does.
 On an earlier database of this die two of its six parts had not finished after 1 h 54 min (First full pass, section Pass 1).

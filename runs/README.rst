@@ -287,3 +287,30 @@ A record of each run's cause and fix is in the file named in the last column.
      - 0 (main rules); SIGNOFF PASS
      - 1,020,950
      - ``release_1_3.rst``
+   * - trunk stage before the ECO: scratch run on the ECO run's build, ``make signoff`` at 201778a (route, trunks, ECO, finish)
+     - sign-off
+     - +0.109
+     - 0
+     - +0.043 (fast)
+     - 0
+     - 0 (main rules); SIGNOFF PASS (30 checks); every own check passes; ECO's own setup +0.109 ns, 0 ps from sign-off's
+     - 1,021,045
+     - ``closure.rst``
+   * - seventh closing run: fresh clone, one ``make signoff`` at 201778a from synthesis on
+     - sign-off
+     - +0.109
+     - 0
+     - +0.043 (fast)
+     - 0
+     - 0 (main rules); SIGNOFF PASS (30 checks); every own check passes, the trunk check with 0 of 872 trunks off Metal4 and Metal5 away from their pins
+     - 1,021,045
+     - ``closure.rst``
+   * - release 1.4: ``signoff run --release`` on the seventh closing run's final database (at e5f43b9)
+     - release
+     - +0.109
+     - 0
+     - +0.043 (fast)
+     - 0
+     - 0 (main rules); SIGNOFF PASS
+     - 1,021,045
+     - ``release_1_4.rst``
