@@ -421,7 +421,7 @@ A repair pass takes the nets without the trunk rule in each violation, and where
 A trunk is routed again only where every signal net of a violation is a trunk, and then only within its windows, in a pass of its own before those of the other nets, with every such trunk at once; the wires of the other nets within 5 um of such a violation are removed first, and the next pass routes them with the rest.
 So no repair pass gives a trunk a wire below Metal4 away from its pins, and a round leaves no new trunks for the next.
 The stage ends with an antenna pass and an extraction, and the ECO then repairs timing on that database: the trunk stage routes trunks, their neighbours and the nets in its violations again, and with the stage after the ECO its changes reached sign-off unrepaired (sixth closing run: setup +0.123 ns after the ECO, +0.081 ns at sign-off).
-The ECO's own route and repair passes keep a trunk within its windows in the same way, so the trunk check still holds after it.
+The ECO's route pass cuts the guides of a trunk that it changed to 2.4 um around its pins below Metal4, as before detailed routing, and its repair passes are the trunk stage's, so a trunk stays within its windows; the trunk check confirms it on the final database.
 
 Unit boundaries
 ---------------
