@@ -574,8 +574,8 @@ What was run and what was not
      - clean, with the SRAMs as black boxes
    * - Antenna
      - clean inside the block
-   * - Metal density
-     - not checked
+   * - Density
+     - the kit's density rules fail, since the block has no fill (below)
    * - Project checks
      - clock slew, trunks, utilization, power sources, scan shift, four-state reset and the views check pass; all 872 clock trunks are on Metal4 and Metal5 at the doubled rule, below Metal4 only within 5 um of their pins
 
@@ -584,8 +584,14 @@ Nothing is open in the sign-off or in the project's checks. The worst setup path
 The extra DRC rule set of the kit is left out (``decks.extra_rules = false`` in ``signoff/mca.toml``), as a release run of a design over 10,000 cells does.
 On an earlier database of this die two of its six parts had not finished after 1 h 54 min (First full pass, section Pass 1).
 
-The block has filler cells but no metal fill, and the density rules of the kit were not run.
-Metal density over the block is left to the fill and density check of the SoC.
+The block has filler cells but no metal fill.
+The kit's density rules were run once on the closing run's GDS, from a copy of the sign-off configuration with ``decks.density = true``, and fail as expected without fill:
+
+* global density under the minimum on Activ, Metal1 to Metal5 (35%), TopMetal1 and TopMetal2 (25%);
+* 800 x 800 um windows under 25% on Metal1 (3), Metal2 (20), Metal3 (16), Metal4 (18) and Metal5 (24).
+
+Fill over the block is left to the SoC, after its TopMetal2 grid is in place, and the density check with it.
+The fill must keep out of the pin edges' access and of the keep-out corner.
 
 The SRAMs are macros of the kit and enter the checks through the views of the kit.
 DRC and LVS check their pins and the metal around them, not their inside.

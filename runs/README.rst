@@ -314,3 +314,12 @@ A record of each run's cause and fix is in the file named in the last column.
      - 0 (main rules); SIGNOFF PASS
      - 1,021,045
      - ``release_1_4.rst``
+   * - kit's density rules on the seventh closing run's GDS (``signoff run --only drc`` with ``decks.density = true``, in a copy of the configuration)
+     - DRC
+     -
+     -
+     -
+     -
+     - main rules clean; density fails on 13 rules (global density of Activ, Metal1 to Metal5, TopMetal1, TopMetal2; 81 windows of 800 um on Metal1 to Metal5), since the block has no fill
+     -
+     - ``closure.rst``
