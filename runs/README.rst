@@ -323,3 +323,12 @@ A record of each run's cause and fix is in the file named in the last column.
      - main rules clean; density fails on 13 rules (global density of Activ, Metal1 to Metal5, TopMetal1, TopMetal2; 81 windows of 800 um on Metal1 to Metal5), since the block has no fill
      -
      - ``closure.rst``
+   * - useful skew at the engines' ``sad``, the tree's ``result`` and the feed's ``search_addr`` registers: scratch tree stage on the seventh closing run's placement, ``make route``
+     - routing
+     - +0.217
+     - 0
+     - -0.045 (fast)
+     - 0
+     - 66 limits exceeded at routing (17 without); two other groups inside 0.3 ns; not in the flow
+     - 1,029,162 (after the tree stage)
+     - ``closure.rst``
