@@ -569,7 +569,7 @@ What was run and what was not
    * - Clock slew at register pins, typical corner
      - met, worst 113.1 ps against 150 ps
    * - DRC
-     - the main rule set of the kit (590 KLayout rules) clean, the extra rule set not run
+     - the main rule set of the kit (590 KLayout rules) clean in sign-off; the extra rule set (862 rules) clean in a separate run on the same GDS
    * - LVS
      - clean, with the SRAMs as black boxes
    * - Antenna
@@ -581,8 +581,8 @@ What was run and what was not
 
 Nothing is open in the sign-off or in the project's checks. The worst setup path has +0.109 ns; the groups of paths within 0.3 ns of the period are named in Closure, section Register copies.
 
-The extra DRC rule set of the kit is left out (``decks.extra_rules = false`` in ``signoff/mca.toml``), as a release run of a design over 10,000 cells does.
-On an earlier database of this die two of its six parts had not finished after 1 h 54 min (First full pass, section Pass 1).
+The extra DRC rule set of the kit is left out of sign-off (``decks.extra_rules = false`` in ``signoff/mca.toml``), as a release run of a design over 10,000 cells does.
+It ran once on the closing run's GDS, from a copy of the configuration with the extra rules on, and gave no marker on 862 rules in 2 h 33 min.
 
 The block has filler cells but no metal fill.
 The kit's density rules were run once on the closing run's GDS, from a copy of the sign-off configuration with ``decks.density = true``, and fail as expected without fill:

@@ -332,3 +332,12 @@ A record of each run's cause and fix is in the file named in the last column.
      - 66 limits exceeded at routing (17 without); two other groups inside 0.3 ns; not in the flow
      - 1,029,162 (after the tree stage)
      - ``closure.rst``
+   * - kit's extra DRC rules on the seventh closing run's GDS (``signoff run --only drc`` with ``decks.extra_rules = true``, in a copy of the configuration)
+     - DRC
+     -
+     -
+     -
+     -
+     - 0 markers, 862 rules, 2 h 33 min
+     -
+     - ``closure.rst``
