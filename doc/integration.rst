@@ -319,8 +319,8 @@ The rules are in the Rebab-MCA interface, section Resets, and are summarised her
      - Alone, it
      - After release
    * - ``core_rst_n``
-     - clears the core logic and both sides of the sensor FIFO, and keeps the control registers
-     - the block waits for the next slice marker and drops fetch beats until one with ``dma_rd_first``
+     - clears the core logic and both sides of the sensor FIFO, loses the slice in progress with no end command and no TRUNCATED, and keeps the control registers other than LATENCY and PROGRESS, which read 0
+     - the block waits for the next slice marker and drops fetch beats until one with ``dma_rd_first``, and the DMA must end its open slice at the next start command
    * - ``ctrl_rst_n``
      - clears the registers, STATUS and the AXI slave, and drops ``irq``, while a running slice finishes with the settings copied at its start
      - the AXI slave takes its first transfer once the synchronized reset ends, with the registers at their reset values

@@ -210,7 +210,7 @@ A pixel pair is taken on every ``sensor_clk`` edge where ``sensor_valid`` is hig
 A line is 320 pairs on consecutive clocks, the first with ``sensor_line_start``.
 The first line of a slice also has ``sensor_slice_start`` and the bin on ``sensor_bin``.
 Pairs after the 320th of a line, lines after the 512th of a slice, and pairs before the first slice marker after a reset are dropped.
-A line with fewer than 320 pairs leaves the rest of its ring row stale.
+A line with fewer than 320 pairs leaves the pixels after its last pair undefined up to the next multiple of five, and the rest of its ring row stale.
 
 The block needs a line period of at least 360 sensor clocks and at least 8 blank line periods between slices.
 At 360 to 368 sensor clocks per line and 520 line periods per slice the block keeps up with 300 slices/s.
@@ -229,6 +229,9 @@ At the start of every processed slice the block sends a start command (``dma_cmd
 After the last write-back beat of the slice has been transferred it sends an end command (``dma_cmd_end`` = 1) with the bin and the number of tiles written back (1,280 for a whole slice, fewer for a truncated one).
 The start command of the next slice can come before the end command of the previous one, because the last band of a slice overlaps the next slice's first rows.
 The DMA must answer each start command with the bin's tiles on the fetch stream, in raster block order, and must stop the fetch stream of a slice when its end command arrives.
+Write-back tiles belong to the slices in the order of their commands.
+The end command's count closes slice s, and the tiles after it are slice s + 1's.
+Where s and s + 1 are of one bin, the DMA must not send a fetch beat of a tile before the write-back of that tile by s is in the frame buffer.
 
 Fetch stream
 ~~~~~~~~~~~~
@@ -251,6 +254,7 @@ Registers
 The control registers are on the AXI4-Lite slave, 32 bits wide, at word addresses.
 The low two address bits are ignored, and ``axi_wstrb`` selects the bytes written.
 An address not listed returns SLVERR (``2'b10``), reads as zero and ignores writes; every other access returns OKAY.
+Bits outside the listed fields read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +269,7 @@ An address not listed returns SLVERR (``2'b10``), reads as zero and ignores writ
      - CTRL
      - RW
      - 0
-     - [0] ENABLE: process slices. A slice that starts while ENABLE is 0 is ignored.
+     - [0] ENABLE: process slices. A slice that starts while ENABLE is 0 is ignored. Clearing ENABLE does not stop a slice that has started.
    * - 0x004
      - STATUS
      - RW1C
@@ -290,12 +294,12 @@ An address not listed returns SLVERR (``2'b10``), reads as zero and ignores writ
      - LATENCY
      - RO
      - 0
-     - [7:0] largest latency, in core cycles, from a block's last candidate sample to its first accumulated word, since the start of the current slice
+     - [7:0] largest latency, in core cycles, from a block's last candidate sample to its first accumulated word, over the blocks of the slice whose blocks run, restarting when the next slice takes over
    * - 0x018
      - PROGRESS
      - RO
      - 0
-     - [10:0] tiles written back in the current slice, [26:16] blocks with an overrun in the current slice
+     - [10:0] tiles written back, [26:16] blocks with an overrun. Both fields count the slice whose blocks run and restart when the next slice takes over, before its start command, so later tiles and overruns of the slice before are in neither.
    * - 0x01C
      - ID
      - RO
@@ -319,11 +323,11 @@ Status events:
    * - OVERRUN
      - a block had an overrun
    * - TRUNCATED
-     - a slice ended early
+     - a slice ended early (set when the marker or sensor reset that ends it arrives)
    * - BIN_IGNORED
      - a slice with a bin of 10 to 15 started
    * - SENSOR_RESET
-     - the sensor FIFO was cleared by ``sensor_rst_n`` while the core was running
+     - the sensor FIFO was cleared by ``sensor_rst_n`` while the core was out of reset
 
 Where requests meet
 -------------------
@@ -373,7 +377,7 @@ Sensor pairs are therefore dropped for up to 8 sensor clocks after ``sensor_rst_
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Clears the ring writer, sequencer, search, warp, accumulator, tile buffer and DMA interfaces, and both sides of the sensor FIFO. After release the block waits for the next slice marker, and it takes and drops fetch beats until one with ``dma_rd_first``. Control registers keep their values.
+     - Clears the ring writer, sequencer, search, warp, accumulator, tile buffer and DMA interfaces, and both sides of the sensor FIFO. The slice in progress is lost with no end command and no TRUNCATED, so the DMA must end its open slice at the next start command. After release the block waits for the next slice marker, and it takes and drops fetch beats until one with ``dma_rd_first``. LATENCY and PROGRESS read 0, and the other control registers keep their values.
    * - ``ctrl_rst_n``
      - Clears the control registers, STATUS and the AXI slave, and drops ``irq``. A slice in progress finishes with the settings it copied at its start. Events of the core during the reset are lost.
    * - ``sensor_rst_n``

@@ -146,6 +146,7 @@ Accumulate
 The result always lies between ``acc`` and ``w16``, so it needs no saturation.
 A block with an overrun is written back unchanged (``alpha`` taken as 0).
 In a slice whose bin had its INIT bit set, ``acc' = w16``.
+An overrun takes precedence over INIT.
 
 Ring
 ----
@@ -157,6 +158,7 @@ One row is exactly 128 words and the ring exactly 32 rows.
 
 The writer packs five pixels per word and writes one word every five core cycles while a line streams.
 It publishes its position: the global row being written and the number of its words written so far.
+The writer stores every slice, ignored ones too.
 
 Each macro takes one access per cycle.
 The warp has first priority, so its latency is fixed; the sensor write is second, behind the sensor FIFO; search reads are third.
@@ -169,6 +171,7 @@ A block has an overrun when any of its search reads is an overrun, when a window
 The last test is made at the start of the block's warp, before the first accumulated pixel is written.
 With ``T`` the top window row clamped to the slice and ``q_lo = min(127, max(0, 16 bx + hx - 16) div 5)`` the leftmost word that the warp can read there, the block has an overrun when the writer is past row ``g(T) + 32``, or on row ``g(T) + 32`` with ``q_lo - 4`` or more words written, or, where ``q_lo < 4``, on row ``g(T) + 31`` with all 128 words written (the next line can start at once).
 The margin of four words covers the writer's progress while the warp reads the top row, in the first block row; the warp's lower rows are replaced at least one line period later.
+A block that starts on a short bottom row before the next line begins has an overrun.
 An overrun sets the sticky OVERRUN status bit, the block is written back unchanged, and the block below takes its centre as seed.
 
 Block schedule
@@ -287,19 +290,20 @@ Slices
 ------
 
 A slice starts with the sensor's slice marker.
-Bins 10 to 15 are ignored with the BIN_IGNORED status bit, and so is every slice while CTRL.ENABLE is 0.
+Bins 10 to 15 are ignored and set BIN_IGNORED whether or not CTRL.ENABLE is set, and a slice of another bin that starts while CTRL.ENABLE is 0 is ignored without a status bit.
 At the start of a processed slice the block copies the bin's alpha, start vector and INIT bit, and clears the INIT bit, so a register write during the slice does not split it.
-The DMA is sent a start command when the slice becomes the one whose blocks run, that is once the previous slice has started all its blocks or was truncated.
+The slice takes over, and the DMA is sent its start command, when it becomes the one whose blocks run, that is once the previous slice has started all its blocks or was truncated.
 The 1,280 tiles are then fetched and written back in raster block order, and an end command with the tile count follows the last write-back beat.
-THRESHOLD is not copied; each block takes its value when its parameters are set up.
+THRESHOLD is not copied.
+Each block takes the value that THRESHOLD holds when the block before it starts, and block 0 of a slice the value when the slice takes over.
 
 Every band carries its own bin and settings, so the last band of one slice can run while the next slice's first rows arrive.
 
-A slice that ends early (a slice marker before row 511 is complete, or a sensor reset in mid-slice) is truncated.
+A slice that ends early (a slice marker before row 511 has begun, or a sensor reset before row 511 is complete) is truncated.
 The blocks already started finish, no further tiles are fetched, the tiles already fetched for later blocks are dropped, the end command carries the number of tiles written back, and the TRUNCATED status bit is set.
-A sensor reset truncates the latest processed slice only while its row 511 is incomplete.
 A processed slice that is still waiting for the previous one is dropped, with no commands and with TRUNCATED set, when it ends early or another slice marker arrives.
-TRUNCATED is set once per slice, and BIN_IGNORED is set for bins 10 to 15 whether or not ENABLE is set.
+A slice also waits while the start command of the slice before it has not been taken, and is dropped like any waiting slice.
+TRUNCATED is set once per slice.
 
 Sensor timing
 -------------
@@ -475,7 +479,7 @@ The wrappers tie the BIST inputs off, ``A_DLY`` and ``B_DLY`` to 1 and the bit m
 ``clk`` and ``rst_n`` below are ``core_clk`` and the synchronized core reset.
 
 ``mca_sensor_frontend`` takes ``sensor_clk`` with the synchronized sensor reset, ``core_clk`` with the synchronized core reset, ``scan_mode`` and the six sensor ports.
-On ``core_clk`` it gives ``fifo_valid`` and ``fifo_data[29:0]`` = {bin[3:0], slice_start, line_start, pixel1[11:0], pixel0[11:0]}, takes ``fifo_pop`` (the head entry leaves in a cycle where ``fifo_valid`` is high), and pulses ``sensor_reset_event`` for one cycle when either reset has cleared the FIFO while the core runs.
+On ``core_clk`` it gives ``fifo_valid`` and ``fifo_data[29:0]`` = {bin[3:0], slice_start, line_start, pixel1[11:0], pixel0[11:0]}, takes ``fifo_pop`` (the head entry leaves in a cycle where ``fifo_valid`` is high), and pulses ``sensor_reset_event`` for one cycle when the sensor reset has cleared the FIFO while the core is out of reset.
 It holds the 16-entry asynchronous FIFO ``mca_async_fifo``.
 
 ``mca_ring`` takes ``fifo_valid``, ``fifo_data`` and ``sensor_reset_event`` and gives ``fifo_pop``.
