@@ -240,6 +240,8 @@ Each tile is 64 beats, beat ``4 i + k`` holding row ``i``, columns ``4k`` to ``4
 The first beat of a slice has ``dma_rd_first`` high.
 The block takes beats only while it has a free tile slot, so ``dma_rd_ready`` can stay low for hundreds of cycles.
 After core reset and after a truncated slice, the block takes and drops every beat until one with ``dma_rd_first``, so a beat that the DMA could not withdraw does not shift the next slice.
+A slice truncated before its first beat was taken is void.
+The block then drops every beat, first beats too, until its end command (with no tiles) has been taken, and also drops a beat that the DMA presented before that and still holds.
 
 Write-back stream
 ~~~~~~~~~~~~~~~~~

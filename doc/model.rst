@@ -10,17 +10,19 @@ The testbench and the model build the slice and the start accumulator from a cas
 A second part, ``model/residency.py``, is a timing model of the ring at block level.
 Rows arrive at the sensor's line period, the writer publishes its row and word count, and each block starts by the specification's start rule with the DMA always ready.
 The search feed reads window row ``w`` as seven words, one a cycle in word order, from 4 cycles after row ``w - 2`` went onto the chain, and it reads a word of the row being written 2 cycles after the writer counted it.
+Window rows 0 and 1 are always read.
+A later window row that clamps to the same slice row as row ``w - 2`` is not read at all, because the feed keeps the samples of row ``w - 2``, and it has no search or feed margin of its own.
 A word is in the row buffer 3 cycles after its read, and the chain takes row ``w`` in ``S + 16 w``.
 From these times the model measures four margins, in core cycles, for every block.
 
 * The data margin runs from the last use of a window row to the write of row + 32 at the leftmost column that the block uses. Search row ``w`` is in use until ``S + 16 w + 15`` and warp block row ``i`` until ``t0 + 16 + 16 i + 15``.
 * The search rule margin runs from each search read of word ``q`` of row ``g`` to the cycle in which the writer counts word ``q`` of row ``g + 32``.
 * The feed margin runs from the cycle in which the last word of a window row reaches the row buffer to the cycle in which the chain takes the row. A negative value is a late window row.
-* The warp rule margin runs from the warp start to the cycle in which the writer is on row ``g(T) + 32`` with ``q_lo - 4`` words, where ``q_lo = min(127, max(0, 16 bx + hx - 16) div 5)``, or, where ``q_lo < 4``, has all 128 words of row ``g(T) + 31``.
+* The warp rule margin runs from the warp start to the cycle in which the writer's position reaches ``L = 128 + max(0, q_lo - 4) - ceil(16 n / 5)`` words, counted from the start of row ``g(T) + 31``. Here ``q_lo = min(127, max(0, 16 bx + hx - 16) div 5)``, and ``n = max(0, -(16 by + c + DY_MIN))`` is the number of window rows above the slice.
 
 A negative data margin means that the block reads overwritten pixels.
 A negative rule margin means that the overrun test of the specification fires.
-The functions ``read_overrun`` and ``warp_overrun`` state the two tests on a writer position, and the tests in ``tests/model`` check them against the margins on hand-worked blocks.
+The functions ``read_overrun`` and ``warp_overrun`` state the two tests on a writer position (``warp_limit`` gives ``L``), and the tests in ``tests/model`` check them against the margins on hand-worked blocks.
 
 Running it
 ----------
@@ -115,7 +117,7 @@ The feed margin holds over the whole scan for every stimulus.
      - 2119 / 1165
      - 2162 / 1263
      - 19 / 19
-     - 1822 / 910
+     - 1802 / 910
      - 326
      - 325
      - 331
@@ -163,7 +165,7 @@ The feed margin holds over the whole scan for every stimulus.
      - 1837 / 1415
      - 2162 / 1458
      - 19 / 19
-     - 1822 / 1102
+     - 1802 / 1102
      - 320
      - 320
      - 324
@@ -199,9 +201,10 @@ The ring clamp ``R(k)`` keeps every margin non-negative at 360 sensor clocks and
 At the clamp the data margin is 877 cycles with ``hx`` = 0 and 813 with ``hx`` = -64, against 1117 and 1057 on a flat band with the vectors on the top row.
 
 A warp that starts in the last cycle that the warp rule allows keeps a data margin of 15 to 20 cycles on the stimuli that read the top window row, in bands 1 to 31 away from the slice edges.
-At the left edge, where ``q_lo < 4``, the rule fires once row ``g(T) + 31`` is complete, and the data margin left is 60 cycles or more.
+At the left edge, where ``q_lo`` is 4 or less, ``L`` is 128, so the rule fires once row ``g(T) + 31`` is complete and the data margin left is 60 cycles or more.
 At the right edge it shrinks from 15 cycles at ``16 bx + hx`` = 640 to 0 from 652 on, since the window's columns clamp at 639 and ``q_lo`` is capped at word 127.
-In band 0 the window rows above the slice clamp to row 0, so the warp reads row 0 in several block rows while the rule tests the first one only; on the ring clamp stimulus with ``hx`` = 0 the data margin left goes down to -65 cycles there.
+In band 0 the window rows above the slice clamp to row 0, and the warp reads row 0 in block rows 0 to ``n``.
+The limit ``L`` is ``ceil(16 n / 5)`` words lower for these blocks to cover the extra ``16 n`` cycles, and the data margin left on them is 16 cycles or more on the stimuli that read the top window row.
 At the specified line period these cases leave more than 750 cycles, and down to 320 sensor clocks no block of any stimulus loses data without an overrun (``python3 model/residency.py --line-clocks 320``), so they matter only for a band that a DMA stall has delayed.
 
 Not modelled

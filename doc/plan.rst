@@ -163,14 +163,19 @@ The writer stores every slice, ignored ones too.
 Each macro takes one access per cycle.
 The warp has first priority, so its latency is fixed; the sensor write is second, behind the sensor FIFO; search reads are third.
 Row ``g + 32`` shares the storage of row ``g`` and is written left to right, so a read of word ``q`` of row ``g`` is an overrun once the writer has written word ``q`` of row ``g + 32``: the writer is past row ``g + 32`` (a 12-bit modular difference ``wr_row - g`` above 32), or on row ``g + 32`` with more than ``q`` words written.
+The modular difference comes round after 4,096 rows, so once the writer is 2,048 or more rows past the first row of the slice whose blocks run, every block of that slice that starts later has an overrun and starts without waiting for the writer.
 
 Overrun
 ~~~~~~~
 
 A block has an overrun when any of its search reads is an overrun, when a window row was not in the search feed when the engines needed it, or when the warp's reads of the top window row could be overruns.
 The last test is made at the start of the block's warp, before the first accumulated pixel is written.
-With ``T`` the top window row clamped to the slice and ``q_lo = min(127, max(0, 16 bx + hx - 16) div 5)`` the leftmost word that the warp can read there, the block has an overrun when the writer is past row ``g(T) + 32``, or on row ``g(T) + 32`` with ``q_lo - 4`` or more words written, or, where ``q_lo < 4``, on row ``g(T) + 31`` with all 128 words written (the next line can start at once).
-The margin of four words covers the writer's progress while the warp reads the top row, in the first block row; the warp's lower rows are replaced at least one line period later.
+Let ``T`` be the top window row clamped to the slice, ``q_lo = min(127, max(0, 16 bx + hx - 16) div 5)`` the leftmost word that the warp can read there, and ``n = max(0, -(16 by + c + DY_MIN))`` the number of window rows above the slice.
+The writer's position ``p`` is counted in words from the start of row ``g(T) + 31`` (``p = 128 + wr_words`` on row ``g(T) + 32``).
+The block has an overrun when the writer is past row ``g(T) + 32``, or when ``p >= L`` with ``L = 128 + max(0, q_lo - 4) - ceil(16 n / 5)``.
+The margin of four words covers the writer's progress while the warp reads the top row in the first block row, and at the left edge the next line can start at once.
+Window rows above the slice read row 0, so the warp reads it in block rows 0 to ``n``, and the margin grows by the ``ceil(16 n / 5)`` words that the writer can write meanwhile.
+The warp's lower rows are replaced at least one line period later.
 A block that starts on a short bottom row before the next line begins has an overrun.
 An overrun sets the sticky OVERRUN status bit, the block is written back unchanged, and the block below takes its centre as seed.
 
@@ -195,11 +200,23 @@ Block ``n`` starts in cycle ``S(n)`` when all of the following hold:
 The search feed reads window row ``w`` no earlier than cycle ``S + 16 (w - 2)``, so it reads the bottom row at least ``16 (12 + V)`` cycles after the start (240 or more), and the writer fills 40 words in 200 cycles while a line streams, so the bottom row is complete when it is read.
 Every block waits for its own bottom row, so windows that slope down cost nothing unless they drop faster than a third of a row per block.
 
+Late windows
+~~~~~~~~~~~~
+
+A band that starts late, such as the first bands of a slice after one whose last bands sat low, can find the writer within reach of its top rows.
+A block is prepared in the cycles after the previous block's start, and its last read of the top row comes at most about 580 cycles later, in which the writer writes at most 120 words.
+If the warp-start test, with the window's top row ``T >= 0`` and the writer's position then, would fire with 120 more words written, the window moves down by the fewest rows ``k`` that keep it from firing (``c`` becomes ``c + k``).
+The move is made only for ``k`` of 1 to 3 and ``c + k <= 8``, and at most once a block.
+A later block, or a window above the slice, is left to the overrun tests.
+At the specified line period a band that follows an on-time band never moves (``model/residency.py``).
+
 Search timing
 ~~~~~~~~~~~~~
 
 The window has ``15 + V`` rows.
 Window row ``w`` is slice row ``16 by + c + DY_MIN + w``, with columns ``16 bx + hx - 8 + t`` for ``t`` = 0..30, converted to 8-bit samples ``s[11:4]``.
+Window rows above or below the slice read row 0 or row 511.
+A window row whose slice row is that of the window row two above it is not read from the ring again, because the search feed keeps that row's samples, so the clamped row's macro stays free for the warp and the writer.
 
 Candidate rows run staggered by one block row: candidate row ``ky`` processes block row ``i`` while window row ``w = i + ky`` is on the search chain, so all candidate rows share one chain.
 In cycle ``S + 16 w + j`` the chain presents samples ``t = j .. j + 15`` of window row ``w`` to engine columns ``kx`` = 0..15, and candidate row ``ky`` takes the current-block sample of pixel ``(w - ky, j)``.
@@ -293,7 +310,7 @@ A slice starts with the sensor's slice marker.
 Bins 10 to 15 are ignored and set BIN_IGNORED whether or not CTRL.ENABLE is set, and a slice of another bin that starts while CTRL.ENABLE is 0 is ignored without a status bit.
 At the start of a processed slice the block copies the bin's alpha, start vector and INIT bit, and clears the INIT bit, so a register write during the slice does not split it.
 The slice takes over, and the DMA is sent its start command, when it becomes the one whose blocks run, that is once the previous slice has started all its blocks or was truncated.
-The 1,280 tiles are then fetched and written back in raster block order, and an end command with the tile count follows the last write-back beat.
+The 1,280 tiles are then fetched and written back in raster block order, and an end command with the tile count follows the last write-back beat and the end command of the slice before.
 THRESHOLD is not copied.
 Each block takes the value that THRESHOLD holds when the block before it starts, and block 0 of a slice the value when the slice takes over.
 

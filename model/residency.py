@@ -21,6 +21,8 @@ ROW_WORDS = 128
 FEED_WORDS = 7
 GLOBAL_ROWS = 4096
 WARP_WORD_MARGIN = 4
+LATE_LOOKAHEAD_WORDS = 120  # writer words from a block's preparation to its last read of the top row
+PREPARE_DELAY = 4          # previous block's start to the late-window decision
 
 MARGINS = ("data", "search", "feed", "warp")
 RULES = ("search", "feed", "warp")
@@ -48,16 +50,25 @@ def warp_low_word(bx, hx):
     return np.minimum(ROW_WORDS - 1, np.maximum(0, 16 * np.asarray(bx) + np.asarray(hx) - 16) // 5)
 
 
-def warp_overrun(wr_row, wr_words, g_top, bx, hx):
+def warp_limit(bx, hx, rows_above=0):
+    """Writer position L, in words from the start of row g(T) + 31, at which the warp start test fires.
+
+    rows_above is n, the number of window rows above the slice.
+    """
+    low_word = warp_low_word(bx, hx)
+
+    # Window rows above the slice clamp to row 0, so the warp reads row 0 in block rows 0 to n, up
+    # to 16 n cycles after block row 0. The limit moves back by the words written meanwhile.
+    clamped_words = (16 * np.asarray(rows_above) + 4) // 5
+    return ROW_WORDS + np.maximum(0, low_word - WARP_WORD_MARGIN) - clamped_words
+
+
+def warp_overrun(wr_row, wr_words, g_top, bx, hx, rows_above=0):
     """Warp start test on the top window row g(T)."""
     distance = row_distance(wr_row, g_top)
-    low_word = warp_low_word(bx, hx)
-    words_limit = low_word - WARP_WORD_MARGIN
-    passed = (distance > RING_ROWS) | ((distance == RING_ROWS) & (np.asarray(wr_words) >= words_limit))
-
-    # Near the left edge the next line can start at once and reach the warp's words.
-    row_done = (distance == RING_ROWS - 1) & (np.asarray(wr_words) >= ROW_WORDS)
-    return passed | ((np.asarray(low_word) < WARP_WORD_MARGIN) & row_done)
+    position = np.where(distance == RING_ROWS, ROW_WORDS, 0) + np.asarray(wr_words)
+    counted = (distance == RING_ROWS - 1) | (distance == RING_ROWS)
+    return (distance > RING_ROWS) | (counted & (position >= warp_limit(bx, hx, rows_above)))
 
 
 class RingSchedule:
@@ -75,6 +86,7 @@ class RingSchedule:
         self.starts = []
         self.warp_starts = []
         self.margins = {name: [] for name in MARGINS}
+        self.late = []
         self.band_state = None
 
     # WRITER
@@ -105,12 +117,19 @@ class RingSchedule:
     # SEARCH FEED
 
     def feed_reads(self, starts, bx, hx, top):
-        """Ring rows [block, w], words [block, k] and read cycles [block, w, k] of the search feed.
+        """Ring rows [block, w], words [block, k], read cycles [block, w, k] and read rows [block, w].
 
         Row w is read as seven words from S + 16 (w - 2) + FEED_SETUP on, one word a cycle in
-        order, and a word of the row being written once the writer has counted it.
+        order, and a word of the row being written once the writer has counted it. A row w >= 2
+        that clamps to the same slice row as row w - 2 is not read, since the feed keeps the samples
+        of row w - 2, and its read cycles are unused.
         """
         rows = np.clip(top[:, None] + np.arange(window_rows(self.candidate_rows)), 0, ROWS - 1)
+
+        # repeated rows at the slice edges
+        read = np.ones(rows.shape, dtype=bool)
+        read[:, 2:] = rows[:, 2:] != rows[:, :-2]
+
         k = np.arange(FEED_WORDS)
         words = np.clip((16 * bx + hx - 8)[:, None] // 5 + k, 0, ROW_WORDS - 1)
         w = np.arange(rows.shape[1])
@@ -118,17 +137,19 @@ class RingSchedule:
         earliest = np.maximum(assigned[:, :, None] + k,
                               self.word_written(rows[:, :, None], words[:, None, :]) + FEED_LAG)
         reads = np.maximum.accumulate(earliest - k, axis=2) + k
-        return rows, words, reads
+        return rows, words, reads, read
 
     def read_margins(self, starts, bx, hx, top):
-        """Margins [block] of the search test per read and of the late-row test."""
-        rows, words, reads = self.feed_reads(starts, bx, hx, top)
+        """Margins [block] of the search test per read and of the late-row test, over the rows read."""
+        rows, words, reads, read = self.feed_reads(starts, bx, hx, top)
+        unbounded = np.iinfo(np.int64).max
         overwrite = self.word_written(rows[:, :, None] + RING_ROWS, words[:, None, :])
-        search = (overwrite - reads - 1).min(axis=(1, 2))
+        search = (overwrite - reads - 1).min(axis=(1, 2), where=read[:, :, None], initial=unbounded)
 
         # row w on the chain in S + 16 w
         w = np.arange(rows.shape[1])
-        feed = (starts[:, None] + 16 * w - reads[:, :, -1] - FEED_RETURN).min(axis=1)
+        late = starts[:, None] + 16 * w - reads[:, :, -1] - FEED_RETURN
+        feed = late.min(axis=1, where=read, initial=unbounded)
         return search, feed
 
     # START RULE AND OVERRUN RULES
@@ -162,11 +183,11 @@ class RingSchedule:
         # warp start test on the top window row
         warp_start = starts + self.last_sample + 4 + 12 - WARP_LATENCY
         top_row = np.clip(top, 0, ROWS - 1)
-        low_word = warp_low_word(bx, hx)
-        fires = self.words_reached(top_row + RING_ROWS, low_word - WARP_WORD_MARGIN)
-        # q_lo < 4: row g(T) + 31 complete
-        row_done = self.word_written(top_row + RING_ROWS - 1, ROW_WORDS - 1)
-        fires = np.where(low_word < WARP_WORD_MARGIN, np.minimum(fires, row_done), fires)
+        limit = warp_limit(bx, hx, np.maximum(0, -top))
+        # position L on row g(T) + 31 or g(T) + 32
+        fires = np.where(limit <= ROW_WORDS,
+                         self.words_reached(top_row + RING_ROWS - 1, np.minimum(limit, ROW_WORDS)),
+                         self.words_reached(top_row + RING_ROWS, limit - ROW_WORDS))
         warp = fires - warp_start - 1
 
         # search use of the data, row w in S + 16 w .. S + 16 w + 15
@@ -177,6 +198,16 @@ class RingSchedule:
         data = (self.word_written(rows + RING_ROWS, low_word[:, None]) - use_end - 1).min(axis=1)
 
         self.band_state = (starts, data)
+
+        # late window: words to spare before the block would move its window down
+        limit = warp_limit(bx, hx)
+        for x in range(BLOCKS_PER_BAND):
+            n = by * BLOCKS_PER_BAND + x
+            if n == 0 or top[x] < 0:
+                continue
+            row, words = self.writer_position(self.starts[n - 1] + PREPARE_DELAY)
+            position = ROW_WORDS * (row - int(top[x]) - RING_ROWS + 1) + words
+            self.late.append(int(limit[x]) - position - LATE_LOOKAHEAD_WORDS - 1)
         self.warp_starts.extend(int(value) for value in warp_start)
         for name, values in (("search", search), ("feed", feed), ("warp", warp)):
             self.margins[name].extend(int(value) for value in values)
@@ -309,6 +340,8 @@ def report_stimulus(name, ring, stimulus, line_clocks, blank_lines, run_bands, c
     print(f"  overrun blocks in the run: {describe_overruns(ring, run_blocks)}")
     print(f"  overrun blocks in the slice: {len(ring.overrun_blocks())}")
     print(f"  blocks that lose data without an overrun: {describe_missed(ring)}")
+    moves = sum(1 for margin in ring.late if margin < 0)
+    print(f"  late window: smallest margin {min(ring.late)} words, {moves} windows moved")
     passing = minimum_line_clocks(stimulus, blank_lines, candidate_rows)
     print("  minimum line period (sensor clocks) " + ", ".join(f"{label} {shown(passing[label])}"
                                                            for label in MARGINS))

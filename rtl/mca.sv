@@ -247,6 +247,8 @@ module mca (
   logic        accumulate_start;
   logic        first_write;
   logic        truncate;
+  logic        takeover;
+  logic        void_end;
   logic        fetch_valid;
   logic [63:0] fetch_data;
   logic        fetch_pop;
@@ -256,6 +258,9 @@ module mca (
   logic [63:0] writeback_data;
   logic        writeback_last;
   logic        tile_written;
+
+  // An end command with no tiles closes a slice that started no block.
+  assign void_end = dma_cmd_valid && dma_cmd_ready && dma_cmd_end && dma_cmd_tiles == '0;
 
   mca_tile_buffer u_tile (
     .clk              (core_clk),
@@ -290,6 +295,8 @@ module mca (
     .dma_rd_data  (dma_rd_data),
     .dma_rd_first (dma_rd_first),
     .flush        (truncate),
+    .takeover     (takeover),
+    .void_end     (void_end),
     .fetch_valid  (fetch_valid),
     .fetch_data   (fetch_data),
     .fetch_pop    (fetch_pop)
@@ -381,6 +388,7 @@ module mca (
     .accumulate_start   (accumulate_start),
     .first_write        (first_write),
     .truncate           (truncate),
+    .takeover           (takeover),
     .tile_written       (tile_written),
     .dma_cmd_valid      (dma_cmd_valid),
     .dma_cmd_ready      (dma_cmd_ready),

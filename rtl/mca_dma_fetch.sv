@@ -10,6 +10,8 @@ module mca_dma_fetch (
   input  logic        dma_rd_first,
 
   input  logic        flush,            // truncated slice: drop held beats until the next first beat
+  input  logic        takeover,         // a new slice becomes the current one
+  input  logic        void_end,         // end command with no tiles taken
   output logic        fetch_valid,
   output logic [63:0] fetch_data,
   input  logic        fetch_pop
@@ -18,6 +20,10 @@ module mca_dma_fetch (
   logic        transfer;
   logic        push;
   logic        dropping;
+  logic        begun;
+  logic [1:0]  voids;
+  logic        stale;
+  logic        taking;
   logic [1:0]  count;
   logic [1:0]  count_next;
   logic        write_pointer;
@@ -27,8 +33,13 @@ module mca_dma_fetch (
   logic [1:0]  entry_clk;
 
   // ACCEPT
+  // A slice truncated before its first beat was taken is void: its stream,
+  // if the DMA started one, holds only beats presented before its end
+  // command, so every beat is dropped until that end command has gone and a
+  // first beat presented after it arrives.
   assign transfer = dma_rd_valid && dma_rd_ready;
-  assign push = transfer && !flush && (!dropping || dma_rd_first);
+  assign taking = voids == 2'd0 && !stale;
+  assign push = transfer && !flush && taking && (!dropping || dma_rd_first);
 
   always_comb begin
     count_next = count;
@@ -46,6 +57,9 @@ module mca_dma_fetch (
     if (!rst_n) begin
       dma_rd_ready <= 1'b0;
       dropping <= 1'b1;
+      begun <= 1'b0;
+      voids <= '0;
+      stale <= 1'b0;
       count <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
@@ -54,8 +68,26 @@ module mca_dma_fetch (
       count <= count_next;
       if (flush) begin
         dropping <= 1'b1;
-      end else if (transfer && dma_rd_first) begin
+      end else if (push) begin
         dropping <= 1'b0;
+      end
+
+      if (takeover) begin
+        begun <= 1'b0;
+      end else if (push && dma_rd_first) begin
+        begun <= 1'b1;
+      end
+
+      if (flush && !begun && !void_end) begin
+        voids <= voids + 2'd1;
+      end else if (void_end && !(flush && !begun) && voids != 2'd0) begin
+        voids <= voids - 2'd1;
+      end
+
+      if (void_end && voids == 2'd1 && !(flush && !begun)) begin
+        stale <= dma_rd_valid && !dma_rd_ready;
+      end else if (transfer) begin
+        stale <= 1'b0;
       end
       if (flush) begin
         write_pointer <= read_pointer;

@@ -31,6 +31,9 @@ module mca_search_feed
   // slice read word 0 and repeat its pixel 0, those right of it read word 127 and repeat pixel 4.
   // Rows 0 and 1 of a block are read before its block_start from the parameters on the block
   // ports, and the block_start keeps them when the ports have not changed since.
+  // Window rows that clamp to the slice's first or last row repeat the row two above them, so
+  // their slot keeps its samples and reads nothing. This keeps the clamped macro free for the
+  // warp and the writer.
   localparam int LAST_ROW  = WINDOW_ROWS - 1;
   localparam int WORDS     = 7;
   localparam int SAMPLES   = WINDOW_COLUMNS;
@@ -93,6 +96,7 @@ module mca_search_feed
   logic [1:0]  clear;
   logic [1:0]  load_complete;
   logic [1:0]  assign_row;
+  logic [1:0]  assign_repeat;
   logic [1:0]  read_overrun;
   logic [11:0] assign_global_row [2];
   logic [SLOTS-1:0] slot_free;
@@ -138,6 +142,8 @@ module mca_search_feed
                         && next_row_q[c] <= 5'(LAST_ROW)
                         && next_row_q[c] <= rows_loaded_q[c] + 5'd1
                         && !slot_valid_q[2 * c + 32'(next_row_q[c][0])];
+    assign assign_repeat[c] = next_row_q[c] >= 5'd2
+                           && slot_row_q[2 * c + 32'(next_row_q[c][0])] == assign_global_row[c];
 
     // Derived column and row positions, two cycles behind the parameters
     // The product with 205 / 1024 divides by 5 exactly below 1024.
@@ -366,8 +372,8 @@ module mca_search_feed
           slot_valid_q[s]   <= 1'b1;
           slot_ready_q[s]   <= 1'b0;
           slot_row_q[s]     <= assign_global_row[C];
-          slot_granted_q[s] <= '0;
-          slot_received_q[s] <= '0;
+          slot_granted_q[s] <= {WORDS{assign_repeat[C]}};
+          slot_received_q[s] <= {WORDS{assign_repeat[C]}};
           slot_request_q[s] <= 1'b0;
           tag1_valid_q[s]   <= 1'b0;
           tag2_valid_q[s]   <= 1'b0;

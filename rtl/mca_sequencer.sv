@@ -30,6 +30,7 @@ module mca_sequencer
   output logic               accumulate_start,
   input  logic               first_write,
   output logic               truncate,
+  output logic               takeover,
   input  logic               tile_written,
 
   output logic               dma_cmd_valid,
@@ -91,6 +92,7 @@ module mca_sequencer
     CENTRE,
     LIMITS,
     WORDS,
+    LATE,
     ARMED
   } prepare_state_t;
 
@@ -110,8 +112,8 @@ module mca_sequencer
     logic signed [4:0]  c;
     logic [11:0]        g0;
     logic [11:0]        late_row;     // g(T)
-    logic [6:0]         late_words;   // q_lo - 4, at least 0
-    logic               late_edge;    // q_lo < 4
+    logic [7:0]         late_limit;   // writer words from the start of row g(T) + 31
+    logic               lapped;
     logic [7:0]         alpha;
     logic               init;
     logic               tag;
@@ -138,6 +140,7 @@ module mca_sequencer
   logic [10:0]        ending_started;
   logic [10:0]        ending_written;
   logic               start_pending;
+  logic               lapped;
 
   slice_settings_t    incoming;
   logic               incoming_processed;
@@ -177,9 +180,17 @@ module mca_sequencer
   logic [8:0]         bottom_row;
   logic [8:0]         top_limited;
   logic [9:0]         x_max;
+  logic [3:0]         clamped_rows;
+  logic [4:0]         clamped_words;
+  logic [6:0]         left_limited;
   logic [11:0]        late_row;
-  logic [6:0]         late_words;
-  logic               late_edge;
+  logic [7:0]         late_limit;
+  logic [11:0]        late_rows;
+  logic signed [10:0] late_excess;
+  logic [3:0]         late_shift;
+  logic signed [5:0]  late_c;
+  logic               late_move;
+  logic               shifted;
   logic               present;
   logic               presented;
   logic [5:0]         presented_age;
@@ -209,8 +220,7 @@ module mca_sequencer
   logic signed [4:0]  result_vy;
   logic signed [7:0]  warp_hx;
   logic [11:0]        warp_late_row;
-  logic [6:0]         warp_late_words;
-  logic               warp_late_edge;
+  logic [7:0]         warp_late_limit;
   logic               late_overrun;
   logic [7:0]         warp_alpha;
   logic               warp_init;
@@ -303,6 +313,7 @@ module mca_sequencer
                 && (!current_valid || (!current_open && !current_done && !ending_valid));
   assign replace_pending = incoming_processed && pending_valid && !cut_pending && !promote;
   assign ending_tile = tile_written && ending_valid && !ending_done;
+  assign takeover = promote;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -406,11 +417,12 @@ module mca_sequencer
 
   // DMA COMMANDS
   // Starts go first: an end that waits beside a start always belongs to a
-  // slice whose last tile was written after that start was due.
+  // slice whose last tile was written after that start was due. The current
+  // slice's end waits for the ending slot's, so ends stay in slice order.
   assign command_free = !dma_cmd_valid || dma_cmd_ready;
   assign send_start = command_free && start_pending;
   assign send_end_ending = command_free && !start_pending && ending_done;
-  assign send_end_current = command_free && !start_pending && !ending_done && current_done;
+  assign send_end_current = command_free && !start_pending && !ending_valid && current_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -450,6 +462,8 @@ module mca_sequencer
         IDLE:    state <= current_valid && current_open && !promote ? CENTRE : IDLE;
         CENTRE:  state <= LIMITS;
         LIMITS:  state <= WORDS;
+        WORDS:   state <= LATE;
+        LATE:    state <= late_move ? LIMITS : ARMED;
         default: state <= ARMED;
       endcase
     end
@@ -486,22 +500,48 @@ module mca_sequencer
   assign x_sum = 11'({bx, 4'd0}) + 11'(hx) + 11'sd22;
   assign left_sum = 11'({bx, 4'd0}) + 11'(hx) - 11'sd16;
   assign left_word = 8'((18'(left_column) * 18'd205) >> 10);
+  assign left_limited = left_word > 8'd127 ? 7'd127 : 7'(left_word);
+
+  // Window rows above the slice read row 0, so the warp keeps reading the top
+  // row for one more block row per clamped row, and the writer can write
+  // ceil(16 n / 5) more words meanwhile.
+  assign clamped_rows = top_row < 10'sd0 ? 4'(-top_row) : 4'd0;
+
+  always_comb begin
+    case (clamped_rows)
+      4'd0:    clamped_words = 5'd0;
+      4'd1:    clamped_words = 5'd4;
+      4'd2:    clamped_words = 5'd7;
+      4'd3:    clamped_words = 5'd10;
+      4'd4:    clamped_words = 5'd13;
+      4'd5:    clamped_words = 5'd16;
+      4'd6:    clamped_words = 5'd20;
+      4'd7:    clamped_words = 5'd23;
+      4'd8:    clamped_words = 5'd26;
+      default: clamped_words = 5'd29;
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hx <= '0;
       c <= '0;
+      shifted <= 1'b0;
       bottom_row <= '0;
       top_limited <= '0;
       x_max <= '0;
       left_column <= '0;
       late_row <= '0;
-      late_words <= '0;
-      late_edge <= 1'b0;
+      late_limit <= '0;
     end else begin
       if (state == CENTRE) begin
         hx <= clamp_x(by == 5'd0 || current.init ? current.start_vx : above.seed_x);
         c <= 5'(centre_y);
+        shifted <= 1'b0;
+      end
+      if (late_move) begin
+        c <= c + 5'(late_shift);
+        shifted <= 1'b1;
       end
       if (state == LIMITS) begin
         bottom_row <= top_row > 10'sd511 - 10'(WINDOW_ROWS - 1) ? 9'd511 : 9'(top_row + 10'(WINDOW_ROWS - 1));
@@ -511,17 +551,31 @@ module mca_sequencer
       end
       if (state == WORDS) begin
         late_row <= current.g0 + 12'(top_limited);
-        late_words <= left_word > 8'd127 ? 7'd123 : (left_word < 8'd4 ? 7'd0 : 7'(left_word - 8'd4));
-        late_edge <= left_word < 8'd4;
+        late_limit <= 8'd128 + (left_limited < 7'd4 ? 8'd0 : 8'(left_limited - 7'd4)) - 8'(clamped_words);
       end
     end
   end
+
+  // LATE WINDOW
+  // A block prepared while the writer is within reach of its top row moves
+  // its window down by the rows that keep the warp-start test from firing
+  // with 120 more words written, the most the writer can write before the
+  // block's last read of that row. A window above the slice, a move of more
+  // than three rows or one past c = 8 is left to the overrun tests.
+  assign late_rows = row_offset - 12'(top_limited) - 12'd31;
+  assign late_excess = (late_rows == 12'hFFF ? -11'sd128 : 11'({late_rows[1:0], 7'd0}))
+                     + 11'(wr_words) + 11'sd120 - 11'(late_limit) + 11'sd1;
+  assign late_shift = 4'((late_excess + 11'sd127) >>> 7);
+  assign late_c = 6'(c) + $signed({2'b00, late_shift});
+  assign late_move = state == LATE && !shifted && !lapped && top_row >= 10'sd0
+                  && (late_rows == 12'hFFF || late_rows <= 12'd2) && late_excess > 11'sd0
+                  && late_shift <= 4'd3 && late_c <= 6'sd8;
 
   // BLOCK PORTS
   // The search feed reads a block's first window rows before its start, so
   // the ports show the next block from at least PRESENT_CYCLES before
   // block_start, and change only after the previous block_start.
-  assign present = state == ARMED && !presented && (start_delay == '0 || block_start);
+  assign present = state == ARMED && !presented && (start_delay == '0 || block_start) && !truncate;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -582,8 +636,8 @@ module mca_sequencer
       start_delay <= '0;
       in_flight <= '0;
     end else begin
-      reached <= state == ARMED
-              && (row_offset > 12'(bottom_row) || (row_offset == 12'(bottom_row) && words_reach >= {1'b0, x_max}));
+      reached <= state == ARMED && (lapped || row_offset > 12'(bottom_row)
+                                    || (row_offset == 12'(bottom_row) && words_reach >= {1'b0, x_max}));
       if (decide) begin
         interval <= 9'd1;
       end else if (!interval[8]) begin
@@ -595,6 +649,21 @@ module mca_sequencer
       end else if (!decide && finish) begin
         in_flight <= in_flight - 2'd1;
       end
+    end
+  end
+
+  // LAPPED SLICE
+  // Row differences are taken modulo 4096, so once the writer is 2048 rows
+  // past the slice's first row every later block of the slice has an overrun
+  // and starts without waiting for the writer. Offsets just below zero, seen
+  // before the slice's first row is written, do not count.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lapped <= 1'b0;
+    end else if (promote) begin
+      lapped <= 1'b0;
+    end else if (current_valid && row_offset[11] && row_offset[10:6] != 5'h1F) begin
+      lapped <= 1'b1;
     end
   end
 
@@ -677,8 +746,8 @@ module mca_sequencer
           c:          c,
           g0:         current.g0,
           late_row:   late_row,
-          late_words: late_words,
-          late_edge:  late_edge,
+          late_limit: late_limit,
+          lapped:     lapped,
           alpha:      current.alpha,
           init:       current.init,
           tag:        current_tag
@@ -700,12 +769,12 @@ module mca_sequencer
   assign warp_start = result_age[WARP_START_DELAY-1];
   assign finish = result_age[WARP_START_DELAY];
   assign accumulate_start = result_age[PIXEL_DELAY-4];
-  // At the warp start the writer must not have reached word q_lo - 4 of row
-  // g(T) + 32, and at the left edge not have finished row g(T) + 31.
+  // At the warp start the writer, counted in words from the start of row
+  // g(T) + 31, must not have reached the block's late limit.
   assign late_delta = wr_row - warp_late_row;
   assign late_overrun = late_delta > 12'd32
-                     || (late_delta == 12'd32 && wr_words >= {1'b0, warp_late_words})
-                     || (warp_late_edge && late_delta == 12'd31 && wr_words == 8'd128);
+                     || (late_delta == 12'd32 && 9'd128 + 9'(wr_words) >= 9'(warp_late_limit))
+                     || (late_delta == 12'd31 && wr_words >= warp_late_limit);
   assign final_vx = warp_overrun || warp_init ? warp_hx : warp_vx;
   assign final_vy = warp_overrun || warp_init ? warp_c : warp_vy;
 
@@ -718,7 +787,7 @@ module mca_sequencer
     end else begin
       result_age <= {result_age[PIXEL_DELAY-3:0], result_valid};
       if (result_valid) begin
-        warp_overrun <= result_overrun;
+        warp_overrun <= result_overrun || result_context.lapped;
       end else if (warp_start && late_overrun) begin
         warp_overrun <= 1'b1;
       end
@@ -749,8 +818,7 @@ module mca_sequencer
       warp_g0 <= '0;
       warp_hx <= '0;
       warp_late_row <= '0;
-      warp_late_words <= '0;
-      warp_late_edge <= 1'b0;
+      warp_late_limit <= '0;
       warp_alpha <= '0;
       warp_init <= 1'b0;
       warp_tag <= 1'b0;
@@ -766,8 +834,7 @@ module mca_sequencer
       warp_g0 <= result_context.g0;
       warp_hx <= result_context.hx;
       warp_late_row <= result_context.late_row;
-      warp_late_words <= result_context.late_words;
-      warp_late_edge <= result_context.late_edge;
+      warp_late_limit <= result_context.late_limit;
       warp_alpha <= result_context.alpha;
       warp_init <= result_context.init;
       warp_tag <= result_context.tag;

@@ -178,6 +178,102 @@ def test_warp_start_test_allows_four_words_behind():
     assert residency.warp_overrun(0, 117, 4064, 39, 0)
 
 
+def test_warp_test_inside_the_slice_keeps_four_words():
+    # With no window row above the slice the test fires on row g(T) + 32 with q_lo - 4 words,
+    # and where q_lo < 4 already on a finished row g(T) + 31.
+    bx = np.arange(40)[:, None, None, None]
+    hx = np.arange(-64, 65)[None, :, None, None]
+    distance = np.arange(30, 34)[None, None, :, None]
+    words = np.arange(129)[None, None, None, :]
+    low_word = residency.warp_low_word(bx, hx)
+    fires = ((distance > 32) | ((distance == 32) & (words >= low_word - 4))
+             | ((low_word < 4) & (distance == 31) & (words == 128)))
+    # At q_lo = 4 the limit 128 is the end of row g(T) + 31 too, one position before word 0 of
+    # row g(T) + 32.
+    row_done = (low_word == 4) & (distance == 31) & (words == 128)
+    assert row_done.any()
+    tested = residency.warp_overrun(14 + distance, words, 14, bx, hx, rows_above=0)
+    assert np.array_equal(tested, fires | row_done)
+    assert residency.warp_limit(39, 0) == 128 + 117
+    assert residency.warp_limit(1, -64) == 128
+
+
+def test_warp_limit_moves_back_with_the_rows_above_the_slice():
+    # L = 128 + max(0, q_lo - 4) - ceil(16 n / 5), with q_lo = 0 for bx 1, hx 0
+    limits = [128, 124, 121, 118, 115, 112, 108, 105, 102, 99]
+    assert [int(residency.warp_limit(1, 0, n)) for n in range(10)] == limits
+    # n = 9, q_lo = 0: the top row clamps to row 0, and 99 words of row 31 are an overrun
+    assert not residency.warp_overrun(30, 128, 0, 1, 0, rows_above=9)
+    assert not residency.warp_overrun(31, 98, 0, 1, 0, rows_above=9)
+    assert residency.warp_overrun(31, 99, 0, 1, 0, rows_above=9)
+    # n = 5, bx 39, hx 0: L = 128 + 117 - 16 = 229, so 101 words of row 32
+    assert residency.warp_limit(39, 0, 5) == 229
+    assert not residency.warp_overrun(31, 128, 0, 39, 0, rows_above=5)
+    assert not residency.warp_overrun(32, 100, 0, 39, 0, rows_above=5)
+    assert residency.warp_overrun(32, 101, 0, 39, 0, rows_above=5)
+    assert residency.warp_overrun(33, 0, 0, 39, 0, rows_above=5)
+    # row numbers wrap at 4096
+    assert not residency.warp_overrun(4095, 98, 4064, 1, 0, rows_above=9)
+    assert residency.warp_overrun(4095, 99, 4064, 1, 0, rows_above=9)
+
+
+def test_warp_test_of_a_band_0_block_above_the_slice():
+    # Block 0 of band 0 at the ring clamp has c = 8 and waits for its bottom row 8 - 1 + 17 = 24,
+    # so it starts in 24 * 720 + 12 + 2 = 17294, rounded to 17296, and block 3 in 18064 with its
+    # warp in 18064 + 287 + 6 = 18357. Block 3 has c = -4, so its top window row is -5 and n = 5.
+    # q_lo = 32 div 5 = 6 gives L = 128 + 2 - 16 = 114, so the test fires once the writer has
+    # 114 words of row 31, counted in 31 * 720 + 12 + 5 * 113 + 4 = 22901.
+    ring = residency.schedule(residency.ring_clamp_geometry(0, bands=1, candidate_rows=V),
+                              line_clocks=360, blank_lines=8, candidate_rows=V)
+    assert ring.starts[:4] == [17296, 17552, 17808, 18064]
+    assert ring.warp_starts[3] == 18357
+    assert ring.margins["warp"][3] == 22901 - 18357 - 1
+    assert ring.writer_position(22900) == (31, 113)
+    assert not residency.warp_overrun(*ring.writer_position(22900), 0, 3, 0, rows_above=5)
+    assert residency.warp_overrun(*ring.writer_position(22901), 0, 3, 0, rows_above=5)
+
+
+def test_feed_skips_rows_that_repeat_the_row_two_above():
+    ring = residency.RingSchedule(line_clocks=360, blank_lines=8, candidate_rows=V)
+
+    # Band 0 with c = -8 has window rows -9..8. Window rows 2 to 9 give slice row 0, as row
+    # w - 2 does, so only rows 0, 1 and 10 to 17 are read.
+    rows, words, reads, read = ring.feed_reads(np.array([5776]), np.array([0]), np.array([0]),
+                                               np.array([-9]))
+    assert rows[0].tolist() == [0] * 10 + list(range(1, 9))
+    assert read[0].tolist() == [True] * 2 + [False] * 8 + [True] * 8
+
+    # Band 31 with c = 8 has window rows 503..520. Window row 9 clamps to 511 but follows row 7
+    # on 510, and rows 10 to 17 repeat 511.
+    rows, words, reads, read = ring.feed_reads(np.array([368372]), np.array([39]), np.array([64]),
+                                               np.array([503]))
+    assert rows[0].tolist() == list(range(503, 512)) + [511] * 9
+    assert read[0].tolist() == [True] * 10 + [False] * 8
+
+    # a window inside the slice
+    rows, words, reads, read = ring.feed_reads(np.array([23056]), np.array([5]), np.array([0]),
+                                               np.array([15]))
+    assert read.all()
+
+
+def test_search_margin_of_a_window_above_the_slice():
+    # Block 0 of band 0 with c = -8 and hx 0 starts in 8 * 720 + 12 + 2 = 5774, rounded to 5776,
+    # and reads words 0, 0, 0, 1, 2, 3, 4 of each row it reads. Word k of row w is read in
+    # S + 16 (w - 2) + 4 + k, and word q of row r + 32 is counted in (r + 32) * 720 + 16 + 5 q,
+    # which is closest for k = 2. Row 0 is last read as window row 1, in S - 10, 17289 cycles
+    # before row 32 reaches word 0 in 23056. Row 1 is read as window row 10 in S + 134, 17865
+    # cycles before row 33 does. Window row 9 would have read row 0 in S + 118.
+    ring = residency.RingSchedule(line_clocks=360, blank_lines=8, candidate_rows=V)
+    starts, bx, hx, top = (np.array([value]) for value in (5776, 0, 0, -9))
+    rows, words, reads, read = ring.feed_reads(starts, bx, hx, top)
+    assert words[0].tolist() == [0, 0, 0, 1, 2, 3, 4]
+    assert reads[0, 1, 2] == 5776 - 10
+    assert reads[0, 10, 2] == 5776 + 134
+    search, feed = ring.read_margins(starts, bx, hx, top)
+    assert search[0] == 23056 - (5776 - 10) - 1
+    assert feed[0] == 19
+
+
 def test_flat_band_margins_of_the_last_block():
     # Band 1 waits for its bottom window row 16 - 1 + 17 = 32, so block 40 starts in
     # 32 * 720 + 12 + 2 = 23054 rounded up to a frame, 23056, and block 79 in
@@ -215,8 +311,9 @@ def test_late_window_row_at_the_right_edge():
     # 78 cycles after the chain took it in 20472 + 16 * 17 = 20744.
     ring = residency.RingSchedule(line_clocks=360, blank_lines=8, candidate_rows=V)
     starts, bx, hx, top = (np.array([value]) for value in (20472, 39, 64, 11))
-    rows, words, reads = ring.feed_reads(starts, bx, hx, top)
+    rows, words, reads, read = ring.feed_reads(starts, bx, hx, top)
     assert rows.shape == (1, 18)
+    assert read.all()
     assert rows[0, 17] == 28
     assert words[0].tolist() == [127] * 7
     assert reads[0, 17].tolist() == list(range(20813, 20820))
