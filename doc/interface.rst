@@ -216,6 +216,7 @@ The block needs a line period of at least 360 sensor clocks and at least 8 blank
 At 360 to 368 sensor clocks per line and 520 line periods per slice the block keeps up with 300 slices/s.
 An earlier line, or a DMA stall that holds a band for more than the ring margin (60 to 370 core cycles at the minimum line period, depending on the motion), lets the sensor overwrite a row still in use.
 The block then sets OVERRUN and writes the affected blocks back unchanged.
+A block that finds the writer up to about three rows too far on when it is prepared moves its search window down by up to three rows instead, as long as its centre stays at most 8 rows down (specification, section Late windows).
 
 DMA streams
 -----------
