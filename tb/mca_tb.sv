@@ -513,40 +513,180 @@ module mca_tb;
     $display("start rule: %0d blocks written back after the writer reached their bottom rows", checked);
   endtask
 
-  // OVERRUN RULE
-  // Earliest cycle from which the warp start test can fire: writer on row g(T) + 32 with q_lo - 4
-  // words, or past it, or where q_lo < 4, row g(T) + 31 complete. The search reads of the block
-  // become overruns only later.
-  function automatic longint overrun_reach(int index, int n);
-    int bx;
-    int top;
-    int low_word;
-    longint reach;
-    longint row_done;
-    bx = n % BLOCKS_PER_BAND;
-    top = clamp(16 * (n / BLOCKS_PER_BAND) + case_c[index][n] + DY_MIN, 0, SLICE_ROWS - 1);
-    low_word = clamp(16 * bx + case_hx[index][n] - 16, 0, 639) / 5;
-    low_word = (low_word > 127) ? 127 : low_word;
-    reach = writer_reach(top + RING_ROWS, low_word - 4);
-    if (low_word < 4) begin
-      row_done = writer_reach(top + RING_ROWS - 1, 128);
-      if (row_done >= 0 && (reach < 0 || row_done < reach))
-        reach = row_done;
-    end
-    return reach;
+  // LATE WINDOWS AND OVERRUNS
+  // Block n is prepared at most PREPARE_SLACK cycles after block n - 1's start. With the DMA always
+  // ready, the first write-back beat comes at most BEAT_SLACK cycles after the tile write, and the
+  // writer counts a word at most WRITER_LAG cycles after its last pixel reached the pins. Writer
+  // positions are counted in words, 128 to a slice row.
+  localparam int BEAT_SLACK = 8;
+  localparam int PREPARE_SLACK = 4;
+  localparam int WRITER_LAG = 16;
+  localparam int OUTCOME_UNCHANGED = 4;
+
+  // Position that the pins had delivered by a cycle; the writer is never further on.
+  function automatic int pins_position(longint cycle);
+    int row;
+    int pairs;
+    row = 0;
+    while (row + 1 < SLICE_ROWS && pair_cycle[row + 1][0] >= 0 && pair_cycle[row + 1][0] <= cycle)
+      row++;
+    pairs = 0;
+    while (pairs < PAIRS_PER_LINE && pair_cycle[row][pairs] >= 0 && pair_cycle[row][pairs] <= cycle)
+      pairs++;
+    return 128 * row + 2 * pairs / 5;
   endfunction
 
-  // A tile written back unchanged needs an overrun, which the warp start test can only give once
-  // the pins have delivered far enough; the warp starts before the first write-back beat.
-  task automatic check_overrun_rule(input int index, input int first, input int last);
-    longint reach;
-    for (int n = first; n < last; n++) begin
-      reach = overrun_reach(index, n);
-      if (u_dma.tile_unchanged[n] && (reach < 0 || reach >= u_dma.tile_first_beat[n]))
-        fail($sformatf("block %0d came back unchanged from cycle %0d, but no overrun rule can fire before cycle %0d",
-                       n, u_dma.tile_first_beat[n], reach));
+  // Words from the start of row g(T) + 31 at which the warp start test fires.
+  function automatic int warp_limit(int n, int c, int hx);
+    int top;
+    int low_word;
+    top = 16 * (n / BLOCKS_PER_BAND) + c + DY_MIN;
+    low_word = clamp(16 * (n % BLOCKS_PER_BAND) + hx - 16, 0, 639) / 5;
+    return 128 + ((low_word > 4) ? low_word - 4 : 0) - ((top < 0) ? (16 * -top + 4) / 5 : 0);
+  endfunction
+
+  // Rows by which block n's window moves down when the block is prepared with the writer on slice
+  // row `row` with `words` written.
+  function automatic int late_move(int n, int c, int hx, int row, int words);
+    int top;
+    int excess;
+    int rows;
+    top = 16 * (n / BLOCKS_PER_BAND) + c + DY_MIN;
+    if (top < 0 || row - top - 31 < -1 || row - top - 31 > 2)
+      return 0;
+    excess = 128 * (row - top - 31) + words + 121 - warp_limit(n, c, hx);
+    rows = (excess + 127) / 128;
+    return (excess <= 0 || rows > 3 || c + rows > 8) ? 0 : rows;
+  endfunction
+
+  // What block n can come back as: bit k of `outcomes` for the block accumulated with its window
+  // k rows down, bit OUTCOME_UNCHANGED for an overrun, and bit k of `moves` for each move the
+  // late window can have made. `stay_fires` means that the warp start test certainly fires on
+  // the window at its centre, and `top_overrun` that the window certainly stays and its search
+  // reads of the top row are certainly overruns. `top_clean` rules out any such overrun.
+  task automatic predict_block(input int index, input int n, output int outcomes, output int moves,
+                               output bit stay_fires, output bit top_overrun, output bit top_clean);
+    int c;
+    int hx;
+    int top;
+    int first_word;
+    int from;
+    int to;
+    int fire;
+    longint prepared;
+    longint start;
+    longint warp_early;
+    longint warp_late;
+    c = case_c[index][n];
+    hx = case_hx[index][n];
+    top = clamp(16 * (n / BLOCKS_PER_BAND) + c + DY_MIN, 0, SLICE_ROWS - 1);
+    first_word = clamp(16 * (n % BLOCKS_PER_BAND) + hx - 8, 0, 639) / 5;
+    prepared = u_dma.tile_first_beat[n - 1] - FIRST_WRITE_CYCLES;
+    start = u_dma.tile_first_beat[n] - FIRST_WRITE_CYCLES;
+
+    // warp start from t0 + 4 to t0 + 16
+    warp_early = start - BEAT_SLACK + FIRST_WRITE_CYCLES - SPECIFIED_LATENCY + 4;
+    warp_late = start + FIRST_WRITE_CYCLES - SPECIFIED_LATENCY + 16;
+
+    // moves at preparation
+    from = pins_position(prepared - BEAT_SLACK - WRITER_LAG);
+    to = pins_position(prepared + PREPARE_SLACK);
+    moves = 0;
+    for (int p = from; p <= to; p++) begin
+      moves |= 1 << late_move(n, c, hx, p / 128, p % 128);
+      // A position on a row boundary is also the end of the row before.
+      if (p % 128 == 0)
+        moves |= 1 << late_move(n, c, hx, p / 128 - 1, 128);
     end
+
+    // overruns of each window
+    outcomes = 0;
+    top_clean = 1;
+    for (int k = 0; k < 4; k++)
+      if (moves[k]) begin
+        fire = 128 * (top + k + 31) + warp_limit(n, c + k, hx);
+        if (pins_position(warp_late) >= fire)
+          outcomes |= 1 << OUTCOME_UNCHANGED;
+        if (pins_position(warp_early - WRITER_LAG) < fire)
+          outcomes |= 1 << k;
+        if (pins_position(start) > 128 * (top + k + 32) + first_word)
+          top_clean = 0;
+      end
+    stay_fires = pins_position(warp_early - WRITER_LAG) >= 128 * (top + 31) + warp_limit(n, c, hx);
+    top_overrun = moves == 1 && from > 128 * (top + 32) + first_word;
   endtask
+
+  // LATE-WINDOW TILES
+  // Each tile of the watched INIT slice is compared beat by beat with its result at the start
+  // vector and one row lower, blended with either row of its left neighbour, and with its start
+  // tile. A neighbour written back unchanged may have sat at either row.
+  int           watch_plan = -1;
+  case_params_t watch_case;
+  int           watch_beats = 0;
+  int           tile_rows [2 * BLOCKS_PER_BAND];     // rows moved down, -1 for a tile written back unchanged
+  bit           row_match [2][2];                    // by its own rows moved and its left neighbour's
+  bit           start_match;
+
+  // One beat of an INIT tile whose block sits `own` rows below the start vector, blended with a
+  // left neighbour `left` rows below it.
+  function automatic logic [63:0] blended_init_beat(case_params_t p, int tile, int beat, int own, int left);
+    logic [63:0] word;
+    int j;
+    int position;
+    int row;
+    int fraction;
+    int column;
+    int pixel;
+    word = '0;
+    for (int k = 0; k < 4; k++) begin
+      j = 4 * (beat % 4) + k;
+      position = 32 * (16 * (tile / BLOCKS_PER_BAND) + beat / 4 + clamp(p.start_vy, -8, 8) + own)
+               - (own - left) * (32 - ((2 * j + 17 < 32) ? 2 * j + 17 : 32));
+      row = position >>> 5;
+      fraction = position & 31;
+      column = clamp(16 * (tile % BLOCKS_PER_BAND) + j + clamp(p.start_vx, -64, 64), 0, 639);
+      pixel = (32 * (slice_pixel(p, clamp(row, 0, 511), column) * (32 - fraction)
+                     + slice_pixel(p, clamp(row + 1, 0, 511), column) * fraction) + 512) >> 10;
+      word[16 * k +: 16] = 16'(pixel << 4);
+    end
+    return word;
+  endfunction
+
+  always @(posedge core_clk) begin
+    int tile;
+    int beat;
+    int lowest;
+    if (watch_plan >= 0 && u_dma.powered_up && dma_wr_valid === 1 && dma_wr_ready === 1 &&
+        watch_beats < 2 * BLOCKS_PER_BAND * BEATS_PER_TILE && u_dma.open_slice() >= 0 &&
+        u_dma.open_slice() == u_dma.slice_of_plan(watch_plan)) begin
+      tile = watch_beats / BEATS_PER_TILE;
+      beat = watch_beats % BEATS_PER_TILE;
+      lowest = clamp(watch_case.start_vy, -8, 8) + 1;
+      if (beat == 0) begin
+        start_match = 1;
+        foreach (row_match[own, left])
+          row_match[own][left] = (own == 0 || lowest <= 8) &&
+                                 ((tile % BLOCKS_PER_BAND == 0) ? left == own :
+                                  (tile_rows[tile - 1] < 0 || tile_rows[tile - 1] == left));
+      end
+      foreach (row_match[own, left])
+        if (row_match[own][left])
+          row_match[own][left] = dma_wr_data === blended_init_beat(watch_case, tile, beat, own, left);
+      start_match &= dma_wr_data === start_beat(watch_case, tile, beat);
+      if (beat == BEATS_PER_TILE - 1) begin
+        if (start_match)
+          tile_rows[tile] = -1;
+        else if (row_match[0][0] || row_match[0][1])
+          tile_rows[tile] = 0;
+        else if (row_match[1][0] || row_match[1][1])
+          tile_rows[tile] = 1;
+        else
+          fail($sformatf("tile %0d (bx %0d, by %0d) of the late-window slice is neither its INIT result with vertical vector %0d or %0d nor unchanged",
+                         tile, tile % BLOCKS_PER_BAND, tile / BLOCKS_PER_BAND, lowest - 1, lowest));
+      end
+      watch_beats++;
+    end
+  end
 
   // WAITING FOR TILES
   task automatic wait_tiles(input int plan, input int tiles, input longint limit, input string what);
@@ -924,57 +1064,169 @@ module mca_tb;
   endtask
 
   // TEST: OVERRUN
-  // Each part sends the first rows of a slice with some rows short, so the later rows come early and
-  // overwrite window rows still in use, and then stops the sensor, so that no block of band 2
-  // starts. Band 0 must be exact with OVERRUN clear. A tile of band 1 is exact or unchanged, unchanged
-  // only where the overrun rule can have fired before its first write-back beat, at least one is
-  // unchanged, OVERRUN is set and PROGRESS counts the unchanged tiles.
-  // Part 1: the workload, rows 42 and 43 short and rows up to 48, so the warp start test on row
-  // 48 = g(T) + 32 decides the last blocks of band 1.
+  // Each part sends the first rows of a slice with some rows short, so that the later rows come
+  // early, and then stops the sensor, so that band 2 never gets its bottom window row. Band 0 must
+  // be exact with OVERRUN clear.
+  // Part 1: the workload with rows 42 and 43 short and rows up to 48 = g(T) + 32 of band 1. The
+  // late window moves the last blocks of band 1 one row down, where the workload's vector is still
+  // a candidate, so every tile is exact and OVERRUN stays clear. At least one of them must have
+  // moved where its own window would have met the warp start test.
   // Between the parts, a slice whose row 16, the bottom window row of band 0, carries 8 pairs:
   // 3 words are enough for blocks 0 to 12 and not for block 13, which needs 6, so exactly 13
   // blocks start before the next marker truncates the slice.
-  // Part 2: the next case, a roll whose windows step down by a row from block 74 to block 75,
-  // with rows 34 to 36 short and rows up to 46. Block 74's search reads of its top row 14 become
-  // overruns, while block 75, one row lower, never meets an overrun rule.
+  // Part 2: an INIT slice of the next case at the start vector (0, 7), whose windows can move one
+  // row down and no further. Rows 41 to 47 and 53 are short and the rows end at 54 = g(T) + 32 of
+  // band 1. A block prepared while the writer is on row 53 keeps its window, its search reads of
+  // row 22 are done before row 54 begins, and the warp start test alone can give its overrun. The
+  // next block, prepared early on row 54, moves to row 23 and is accumulated there. Blocks
+  // prepared later would need two rows, keep their windows, and their search reads of row 22
+  // are overruns while the moved window one row lower has none. Every tile is checked against
+  // what the late window and the overrun rules allow from the pins' timing, OVERRUN is set with
+  // irq for its enable bit alone, and PROGRESS counts exactly the unchanged tiles.
   // Part 3, with +last: a case whose start vector points one row down, compared over band 0 after
   // 173 blocks, so its block 0 runs on the second chain copy. That block is prepared while the
   // writer is on row 0, and its window row 1 is slice row 1, whose ring storage still holds row 33
   // of part 2. The case's THRESHOLD lies between block 0's centre SAD with the slice's row 1 and
   // with the stale row, so a window row read before the writer reaches it moves block 0's vector.
-  task automatic overrun_part(input int index, input int bin, input int short_row, input int short_count,
-                              input int short_line, input int last_row, output int plan);
-    case_params_t p;
+
+  // The pause, in sensor clocks, before row 53 of part 2 puts the start of row 54 about 60 core
+  // cycles after a block's preparation.
+  localparam int LATE_PAUSE = 15;
+
+  function automatic string outcome_text(int outcomes);
+    string text;
+    text = "";
+    for (int k = 0; k <= OUTCOME_UNCHANGED; k++)
+      if (outcomes[k])
+        text = {text, (text == "") ? "" : " or ",
+                (k == OUTCOME_UNCHANGED) ? "unchanged" :
+                (k == 0) ? "accumulated in place" : $sformatf("accumulated %0d row%s down", k, (k > 1) ? "s" : "")};
+    return text;
+  endfunction
+
+  task automatic overrun_bands(input int index, input int plan);
     int s;
-    logic [4:0] status;
-    p = params[index];
-    plan = u_dma.expect_slice(bin, index, CHECK_EXACT_OR_UNCHANGED, 2 * BLOCKS_PER_BAND);
-    u_dma.time_plan(plan);
-    short_clocks = short_line;
-    fork
-      send_rows(p, bin, 0, last_row, 1, short_row, -1, short_count);
-    join_none
-    wait_tiles(plan, BLOCKS_PER_BAND, slice_cycles(p, BLOCKS_PER_BAND), "band 0");
-    s = u_dma.slice_of_plan(plan);
-    if (u_dma.unchanged_tiles[s] != 0)
-      fail($sformatf("%0d tiles of band 0 came back unchanged", u_dma.unchanged_tiles[s]));
+    wait_tiles(plan, BLOCKS_PER_BAND, slice_cycles(params[index], BLOCKS_PER_BAND), "band 0");
     expect_no_overrun("band 0, before the early lines");
-    wait_tiles(plan, 2 * BLOCKS_PER_BAND, slice_cycles(p, 2 * BLOCKS_PER_BAND), "band 1");
-    $display("cycle %0d: bands 0 and 1 checked, %0d tiles of band 1 unchanged", core_cycle, u_dma.unchanged_tiles[s]);
+    wait_tiles(plan, 2 * BLOCKS_PER_BAND, slice_cycles(params[index], 2 * BLOCKS_PER_BAND), "band 1");
+    $display("cycle %0d: bands 0 and 1 written back", core_cycle);
 
     // band 2 waits for a row that never comes
     repeat (4 * BLOCK_CYCLES_LIMIT)
       @(posedge core_clk);
+    s = u_dma.slice_of_plan(plan);
     if (u_dma.written_beats[s] != 2 * BLOCKS_PER_BAND * BEATS_PER_TILE)
       fail("a block of band 2 was written back without its bottom window row");
     check_start_rule(index, 2 * BLOCKS_PER_BAND);
-    check_overrun_rule(index, BLOCKS_PER_BAND, 2 * BLOCKS_PER_BAND);
-    if (u_dma.unchanged_tiles[s] == 0)
-      fail("the early lines overwrote rows in use but no tile came back unchanged");
+  endtask
+
+  task automatic absorbed_part(output int plan);
+    int outcomes;
+    int moves;
+    bit stay_fires;
+    bit top_overrun;
+    bit top_clean;
+    int absorbed;
+    plan = u_dma.expect_slice(params[0].bin, 0, CHECK_EXACT, 2 * BLOCKS_PER_BAND);
+    u_dma.time_plan(plan);
+    short_clocks = 40;
+    fork
+      send_rows(params[0], params[0].bin, 0, 48, 1, 42, -1, 2);
+    join_none
+    overrun_bands(0, plan);
+
+    absorbed = -1;
+    for (int n = BLOCKS_PER_BAND; n < 2 * BLOCKS_PER_BAND; n++) begin
+      predict_block(0, n, outcomes, moves, stay_fires, top_overrun, top_clean);
+      if ((outcomes & ~3) != 0)
+        fail($sformatf("block %0d can come back %s, so the early lines of part 1 no longer fit it", n,
+                       outcome_text(outcomes)));
+      if (moves == 2 && stay_fires && absorbed < 0)
+        absorbed = n;
+    end
+    if (absorbed < 0)
+      fail("no block of band 1 certainly moved where its own window would have met the warp start test");
+    $display("cycle %0d: band 1 exact, block %0d moved one row down where its own window would have overrun",
+             core_cycle, absorbed);
+    expect_no_overrun("early lines taken up by the late window");
+    check_progress(plan, 0);
+    report_latency();
+  endtask
+
+  task automatic late_window_part(input int bin, output int plan);
+    int outcomes;
+    int moves;
+    bit stay_fires;
+    bit top_overrun;
+    bit top_clean;
+    int outcome;
+    int unchanged;
+    int warp_alone;
+    int lowered;
+    int top_read;
+    logic [4:0] status;
+    plan = u_dma.expect_slice(bin, 1, CHECK_NONE, 0);
+    u_dma.time_plan(plan);
+    watch_case = params[1];
+    watch_beats = 0;
+    watch_plan = plan;
+    short_clocks = 40;
+    fork
+      begin
+        send_rows(params[1], bin, 0, 40, 1, -1);
+        send_rows(params[1], bin, 41, 47, 0, 41, -1, 7);
+        send_rows(params[1], bin, 48, 52, 0, -1);
+        u_sensor.idle(LATE_PAUSE);
+        send_rows(params[1], bin, 53, 54, 0, 53);
+      end
+    join_none
+    overrun_bands(1, plan);
+    watch_plan = -1;
+    for (int n = 0; n < BLOCKS_PER_BAND; n++)
+      if (tile_rows[n] != 0)
+        fail($sformatf("tile %0d of band 0 came back %s", n, (tile_rows[n] < 0) ? "unchanged" : "one row down"));
+
+    // Certain search-read overruns are checked first. The warp start test fires on these blocks
+    // too, so they single out a missing search-read rule only where the warp start test is
+    // missing as well.
+    for (int n = BLOCKS_PER_BAND; n < 2 * BLOCKS_PER_BAND; n++) begin
+      predict_block(1, n, outcomes, moves, stay_fires, top_overrun, top_clean);
+      if (top_overrun && tile_rows[n] >= 0)
+        fail($sformatf("block %0d kept its window and its search reads of row %0d overran, but it came back accumulated",
+                       n, 16 * (n / BLOCKS_PER_BAND) + case_c[1][n] + DY_MIN));
+    end
+
+    unchanged = 0;
+    warp_alone = -1;
+    lowered = -1;
+    top_read = -1;
+    for (int n = BLOCKS_PER_BAND; n < 2 * BLOCKS_PER_BAND; n++) begin
+      predict_block(1, n, outcomes, moves, stay_fires, top_overrun, top_clean);
+      outcome = (tile_rows[n] < 0) ? OUTCOME_UNCHANGED : tile_rows[n];
+      if (!outcomes[outcome])
+        fail($sformatf("block %0d came back %s, but the late window and the overrun rules allow only %s", n,
+                       outcome_text(1 << outcome), outcome_text(outcomes)));
+      if (tile_rows[n] < 0)
+        unchanged++;
+      if (outcomes == 1 << OUTCOME_UNCHANGED && moves == 1 && top_clean && warp_alone < 0)
+        warp_alone = n;
+      if (outcomes == 2 && lowered < 0)
+        lowered = n;
+      if (top_overrun && top_read < 0)
+        top_read = n;
+    end
+    $display("cycle %0d: %0d tiles of band 1 unchanged, warp start test alone at block %0d, window one row down at block %0d, search reads of the top row at block %0d",
+             core_cycle, unchanged, warp_alone, lowered, top_read);
+    if (warp_alone < 0)
+      fail("no block of band 1 certainly overran on the warp start test alone");
+    if (lowered < 0)
+      fail("no block of band 1 was certainly moved one row down and accumulated");
+    if (top_read < 0)
+      fail("no block of band 1 certainly kept its window while its search reads of the top row overran");
     expect_status_bit(STATUS_OVERRUN, 1, "early lines");
     read_status(status);
     check_irq_each_enable(status, "OVERRUN");
-    check_progress(plan, u_dma.unchanged_tiles[s]);
+    check_progress(plan, unchanged);
     report_latency();
   endtask
 
@@ -991,12 +1243,21 @@ module mca_tb;
     if (!$value$plusargs("next=%s", next_case))
       next_case = "roll_up";
     load_case(1, next_case);
+
+    // part 2: an INIT slice of the next case, one row short of the centre limit
+    params[1].start_vy = 7;
+    params[1].init = 1;
+    u_dma.cases[1] = params[1];
+    for (int n = 0; n < 2 * BLOCKS_PER_BAND; n++) begin
+      case_hx[1][n] = clamp(params[1].start_vx, -64, 64);
+      case_c[1][n] = params[1].start_vy;
+    end
     bin_b = (params[0].bin + 4) % 10;
     program_case(params[0], params[0].bin);
     program_case(params[1], bin_b);
     write_register(REG_IRQ_ENABLE, 32'h1F);
 
-    overrun_part(0, params[0].bin, 42, 2, 40, 48, plan_a);
+    absorbed_part(plan_a);
     clear_status();
     send_blank(params[0]);
 
@@ -1020,7 +1281,7 @@ module mca_tb;
     clear_status();
     send_blank(params[0]);
 
-    overrun_part(1, bin_b, 34, 3, 40, 46, plan_b);
+    late_window_part(bin_b, plan_b);
     s = u_dma.slice_of_plan(plan_m);
     if (!u_dma.ended[s] || u_dma.end_tiles[s] != 13)
       fail($sformatf("slice of 13 blocks ended %0d with %0d tiles", u_dma.ended[s], u_dma.end_tiles[s]));
