@@ -551,6 +551,7 @@ proc tighten_trunk_guides { reach } {
   set distance [ord::microns_to_dbu $reach]
   set nets 0
   set guides 0
+  set kept 0
   foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
     if { $rule == "NULL" || [$rule getName] != $::grade_trunk_rule } {
@@ -572,6 +573,12 @@ proc tighten_trunk_guides { reach } {
     # A short trunk can have no guide above Metal3 at all.
     if { !$upper } {
       continue
+    }
+    set original {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend original [list [$guide getLayer] [$guide getViaLayer] [$guide isConnectedToTerm] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     set access {}
     foreach guide $lower {
@@ -595,7 +602,77 @@ proc tighten_trunk_guides { reach } {
       set guide [odb::dbGuide_create $net $layer $via [odb::Rect x $x0 $y0 $x1 $y1] 0]
       $guide setIsConnectedToTerm $term
     }
+
+    # Where the trunk climbs to Metal4 away from a pin, the cut guides no
+    # longer join the pin to the upper guides, and the router stops
+    # (DRT-0218). Such a net keeps its global route's guides.
+    if { ![guides_connected $net] } {
+      foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+      }
+      foreach entry $original {
+        lassign $entry layer via term x0 y0 x1 y1
+        set guide [odb::dbGuide_create $net $layer $via [odb::Rect x $x0 $y0 $x1 $y1] 0]
+        $guide setIsConnectedToTerm $term
+      }
+      incr kept
+      continue
+    }
     incr nets
   }
-  puts "TRUNK $guides guides below Metal4 on $nets trunks cut to [format %g $reach] um around the pins"
+  puts "TRUNK $guides guides below Metal4 on $nets trunks cut to [format %g $reach] um around the pins, $kept trunks kept whole"
+}
+
+# Guides of a net form one piece that touches every pin: boxes on one layer
+# that touch, or on neighbouring layers that overlap, are joined.
+proc guides_connected { net } {
+  set nodes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend nodes [list [[$guide getLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set count [llength $nodes]
+  if { $count == 0 } {
+    return 0
+  }
+  set seen [lrepeat $count 0]
+  lset seen 0 1
+  set queue {0}
+  while { [llength $queue] > 0 } {
+    set i [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lassign [lindex $nodes $i] level x0 y0 x1 y1
+    for { set j 0 } { $j < $count } { incr j } {
+      if { [lindex $seen $j] } {
+        continue
+      }
+      lassign [lindex $nodes $j] other u0 v0 u1 v1
+      if { abs($level - $other) > 1 || $u1 < $x0 || $u0 > $x1 || $v1 < $y0 || $v0 > $y1 } {
+        continue
+      }
+      if { $level != $other && ($u1 == $x0 || $u0 == $x1 || $v1 == $y0 || $v0 == $y1) } {
+        continue
+      }
+      lset seen $j 1
+      lappend queue $j
+    }
+  }
+  if { 0 in $seen } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    set found 0
+    foreach node $nodes {
+      lassign $node level x0 y0 x1 y1
+      if { !([$pin xMax] < $x0 || [$pin xMin] > $x1 || [$pin yMax] < $y0 || [$pin yMin] > $y1) } {
+        set found 1
+        break
+      }
+    }
+    if { !$found } {
+      return 0
+    }
+  }
+  return 1
 }
