@@ -30,6 +30,12 @@ CASES = {
     "threshold": {**WORKLOAD, "seed": 7, "threshold": 65535, "blocks": 40},
     "roll_centred": {**ROLL_DOWN, "seed": 8, "start_vy": -1},
     "start_down": {**WORKLOAD, "seed": 16, "mx": 0, "my": 2, "start_vy": 1, "threshold": 21600, "blocks": 40},
+    "cut_six": {**WORKLOAD, "seed": 17, "mx": 2, "my": -6, "start_vy": -6, "blocks": 80},
+    "cut_five": {**WORKLOAD, "seed": 18, "mx": -3, "my": -5, "start_vy": -5, "blocks": 80},
+    "above": {**WORKLOAD, "seed": 37, "mx": 7, "my": -10, "start_vx": 6, "start_vy": -8, "blocks": 40},
+    "stall_top": {**WORKLOAD, "seed": 19, "mx": 0, "my": -1, "start_vy": -8, "blocks": 40},
+    "down_seven": {**WORKLOAD, "seed": 20, "mx": 1, "my": 7, "start_vy": 7, "blocks": 40},
+    "up_eight": {**WORKLOAD, "seed": 21, "mx": -2, "my": -8, "start_vy": -8, "blocks": 80},
 }
 
 

@@ -74,6 +74,10 @@ module mca_tb;
   int     extra_pairs_row = 3;
   longint timeout_cycles = 0;
   longint core_cycle = 0;
+  string  then_test = "";           // second test of the run
+  string  then_case = "";
+  string  then_next = "";
+  bit     chained = 0;
   case_params_t params [2];
   int     case_hx [2][MAX_CHECKED_TILES];  // centre of each block by the model, from vectors.txt
   int     case_c [2][MAX_CHECKED_TILES];
@@ -486,6 +490,17 @@ module mca_tb;
     return -1;
   endfunction
 
+  // Time of the sensor_clk rise that takes a pair in core cycle `target`, or -1 where no rise
+  // falls in that cycle. Core rise m comes at (m - 0.5) period_ns and a pair counts the core rises
+  // before its own edge.
+  function automatic realtime sensor_edge_in(longint target);
+    realtime edge_time;
+    longint count;
+    count = longint'($ceil(((target - 0.5) * period_ns - sensor_phase_ns) / sensor_period_ns));
+    edge_time = sensor_phase_ns + count * sensor_period_ns;
+    return (edge_time < (target + 0.5) * period_ns) ? edge_time : -1;
+  endfunction
+
   // START RULE
   // Block n starts once the writer is past its bottom window row B, or on B with word(x_max) - 40
   // words, and writes its first tile word FIRST_WRITE_CYCLES later; the write-back follows.
@@ -797,14 +812,57 @@ module mca_tb;
   endtask
 
   task automatic finish_pass();
-    $display("FIGURE cycles %0d", core_cycle);
     $display("run %s: %0d slices, %0d commands, %0d fetch beats dropped, %0d stray beats taken", test, u_dma.slices,
              u_dma.commands, u_dma.beats_dropped, u_dma.stray_taken);
     if (u_dma.plan.size() > 0)
       fail($sformatf("%0d slice markers never got a start command", u_dma.plan.size()));
+    if (then_test != "")
+      run_then();
+    $display("FIGURE cycles %0d", core_cycle);
     $display("BENCH PASS");
     $finish;
   endtask
+
+  // SECOND TEST
+  // The bench is held to twelve runs, so a run can go on with a second test after all three
+  // domains have been reset and the first test's DMA and sensor settings cleared.
+  task automatic run_then();
+    string name;
+    name = then_test;
+    then_test = "";
+    $display("cycle %0d: run %s passed, run %s follows, case %s", core_cycle, test, name, then_case);
+    repeat (64)
+      @(posedge core_clk);
+    hold_resets(1, 1, 1);
+    u_dma.command_hold = 0;
+    u_dma.command_stall_percent = 0;
+    u_dma.fetch_stall_percent = 0;
+    u_dma.write_stall_percent = 0;
+    u_dma.last_beat_delay = 0;
+    pause_row = -1;
+    pause_lines = 0;
+    extra_pairs_row = 3;
+    short_clocks = 40;
+    check_blocks = 0;
+    void'($value$plusargs("then_blocks=%d", check_blocks));
+    access_after_reset(1);
+    repeat (8)
+      @(posedge core_clk);
+    test = name;
+    case_name = then_case;
+    chained = 1;
+    timeout_cycles = core_cycle + run_timeout(name);
+    run_test(name);
+  endtask
+
+  // Name of the second case, from +next or, in a second test, from +then_next.
+  function automatic bit next_arg(output string name);
+    if (chained) begin
+      name = then_next;
+      return then_next != "";
+    end
+    return $value$plusargs("next=%s", name);
+  endfunction
 
   // TEST: ONE CASE
   task automatic test_case(input bit stalls);
@@ -1931,6 +1989,443 @@ module mca_tb;
     finish_pass();
   endtask
 
+  // SLICE SEQUENCES
+  // With dma_wr_ready high, a block's first write-back beat follows its first tile write by five
+  // cycles of write-back pipeline.
+  localparam int FIRST_BEAT_CYCLES = FIRST_WRITE_CYCLES + 5;
+  localparam int CUT_SLICES = 9;
+  localparam int CUT_LEAD = 3;
+  localparam int TOP_SLICES = 10;
+  localparam int STALL_SLICES = 4;
+  localparam int STALL_ROW = 30;
+  localparam int STALL_STEP = 30;
+
+  // The held fetch resumes once the sensor drives pair fetch_release_pair of row fetch_release_row.
+  int fetch_release_row = -1;
+  int fetch_release_pair = 0;
+
+  always @(posedge sensor_clk)
+    if (fetch_release_row >= 0 && u_sensor.current_row == fetch_release_row &&
+        u_sensor.current_pair == fetch_release_pair && !u_dma.fetch_hold_release) begin
+      $display("cycle %0d: fetch stream resumes at row %0d, pair %0d", core_cycle, fetch_release_row, fetch_release_pair);
+      u_dma.fetch_hold_release = 1;
+    end
+
+  // TEST: END COMMANDS IN SLICE ORDER
+  // Slice A is whole, and its fetch stops before band 30 until slice B, 60 rows of another bin,
+  // has come in behind it. B's rows replace the rows of A's last two bands, so those blocks come
+  // back unchanged. B takes over once A has started block 1279, and the next marker follows B's
+  // start command at once, so B is cut before any of its blocks starts. B's end command, with no
+  // tiles, must still wait for A's. Slice C, cut after 40 rows by a marker of an ignored bin,
+  // has no overrun, and PROGRESS read after its end command must show C alone.
+  task automatic test_end_order();
+    case_params_t p;
+    int bin_b;
+    int bin_c;
+    int plan_a;
+    int plan_b;
+    int plan_c;
+    int s;
+    load_case(0, case_name);
+    p = params[0];
+    bin_b = (p.bin + 3) % 10;
+    bin_c = (p.bin + 6) % 10;
+    program_case(p, p.bin);
+    program_bin(p, bin_b, p.alpha);
+    program_bin(p, bin_c, p.alpha);
+    write_register(REG_IRQ_ENABLE, 32'h1F);
+    plan_a = u_dma.expect_slice(p.bin, 0, CHECK_EXACT, blocks_to_check(0), 30 * BLOCKS_PER_BAND);
+    plan_b = u_dma.expect_slice(bin_b, 0, CHECK_NONE, 0);
+    plan_c = u_dma.expect_slice(bin_c, 0, CHECK_EXACT, 2 * BLOCKS_PER_BAND);
+    u_dma.fetch_hold_plan = plan_a;
+    u_dma.fetch_hold_tile = 30 * BLOCKS_PER_BAND;
+
+    send_rows(p, p.bin, 0, SLICE_ROWS - 1, 1, -1);
+    send_blank(p);
+    if (u_dma.fetch_hold_cycle < 0)
+      fail("stimulus: the fetch of slice A never reached band 30");
+    send_rows(p, bin_b, 0, 59, 1, -1);
+    send_blank(p);
+    $display("cycle %0d: fetch stream resumes", core_cycle);
+    u_dma.fetch_hold_release = 1;
+
+    // slice C right after B's start command
+    wait_start(plan_b, 120 * p.line_clocks, "slice B");
+    u_dma.time_plan(plan_c);
+    send_rows(p, bin_c, 0, 39, 1, -1);
+    send_blank(p);
+    u_sensor.send_marker(12, 0);
+
+    wait_end(plan_c, slice_cycles(p, 2 * BLOCKS_PER_BAND), "slice C");
+    s = u_dma.slice_of_plan(plan_a);
+    if (u_dma.end_tiles[s] != TILES_PER_SLICE || u_dma.unchanged_tiles[s] != 2 * BLOCKS_PER_BAND)
+      fail($sformatf("slice A ended with %0d tiles, %0d of them unchanged", u_dma.end_tiles[s], u_dma.unchanged_tiles[s]));
+    s = u_dma.slice_of_plan(plan_c);
+    $display("cycle %0d: slice C ended with %0d tiles", core_cycle, u_dma.end_tiles[s]);
+    if (u_dma.end_tiles[s] != 2 * BLOCKS_PER_BAND)
+      fail($sformatf("slice C ended with %0d tiles, bands 0 and 1 had all their rows", u_dma.end_tiles[s]));
+    check_progress(plan_c, 0);
+    expect_status_bit(STATUS_OVERRUN, 1, "bands 30 and 31 of slice A");
+    expect_status_bit(STATUS_TRUNCATED, 1, "slices B and C");
+    check_start_rule(0, 2 * BLOCKS_PER_BAND);
+    report_latency();
+    finish_pass();
+  endtask
+
+  // TEST: STREAM OF AN ENDED SLICE
+  // Every beat of a slice that was cut before its first beat must be dropped, whether the cut
+  // comes before its start command or after it. Each slice X, two rows of another bin and case,
+  // is cut by the marker of the next slice, which is compared with the model.
+  // Part 1: dma_cmd_ready stays low from before X until ten rows into slice Y, so the start and
+  // end commands of X go out together, and the DMA offers X's first beat in the cycle after its
+  // start command and holds it until it is taken. Y is a whole slice.
+  // Part 2: the next X arrives while Y's last band runs. Its start command is held until slice
+  // Z's marker has been taken at the pins, so X is cut a few cycles after its start command, and
+  // its first beat follows the start command after first_beat_delay cycles. dma_wr_ready is held
+  // low over the last two tiles of Y, so X's end command waits behind Y's for several hundred
+  // cycles while the DMA streams X's tiles.
+  // The forked wait reads the first slice index from here, since Verilator fails on an automatic
+  // variable of the task inside it.
+  int stream_first = 0;
+
+  task automatic test_ended_stream();
+    case_params_t p;
+    case_params_t q;
+    string next_case;
+    int bin_x;
+    int plan_x;
+    int plan_y;
+    int plan_z;
+    int blocks;
+    int s;
+    stream_first = u_dma.slices;
+    load_case(0, case_name);
+    if (!next_arg(next_case))
+      next_case = "neighbours";
+    load_case(1, next_case);
+    p = params[0];
+    q = params[1];
+    blocks = blocks_to_check(0);
+    bin_x = (p.bin + 5) % 10;
+    program_case(p, p.bin);
+    program_bin(q, bin_x, q.alpha);
+    write_register(REG_IRQ_ENABLE, 32'h1F);
+
+    // part 1
+    plan_x = u_dma.expect_slice(bin_x, 1, CHECK_NONE, 0);
+    plan_y = u_dma.expect_slice(p.bin, 0, CHECK_EXACT, blocks);
+    u_dma.time_plan(plan_y);
+    u_dma.command_block = 1;
+    send_rows(q, bin_x, 0, 1, 1, -1);
+    send_blank(p);
+    fork
+      begin
+        wait (u_sensor.current_row == 10);
+        $display("cycle %0d: dma_cmd_ready released ten rows into slice Y", core_cycle);
+        u_dma.command_block = 0;
+      end
+      begin
+        wait (u_dma.slices == stream_first + 2
+              && u_dma.written_beats[stream_first + 1] == (TILES_PER_SLICE - 2) * BEATS_PER_TILE);
+        $display("cycle %0d: dma_wr_ready held low before the last two tiles of slice Y", core_cycle);
+        u_dma.write_block = 1;
+      end
+    join_none
+    send_rows(p, p.bin, 0, SLICE_ROWS - 1, 1, -1);
+    s = u_dma.slice_of_plan(plan_x);
+    if (s != stream_first || !u_dma.ended[s] || u_dma.end_tiles[s] != 0)
+      fail("slice X cut before its start command has not ended with 0 tiles");
+    $display("cycle %0d: slice Y sent, %0d beats of slice X dropped after its end", core_cycle,
+             u_dma.dropped_after_end[s]);
+    check_start_rule(0, blocks);
+
+    // part 2
+    u_dma.command_block = 1;
+    u_dma.first_beat_delay = 40;
+    send_blank(p);
+    plan_x = u_dma.expect_slice(bin_x, 1, CHECK_NONE, 0);
+    plan_z = u_dma.expect_slice(p.bin, 0, CHECK_EXACT, blocks);
+    send_rows(q, bin_x, 0, 1, 1, -1);
+    send_blank(p);
+    u_dma.time_plan(plan_z);
+    if (!u_dma.write_block)
+      fail("stimulus: slice Y has not reached its last two tiles when slice Z starts");
+    fork
+      send_rows(p, p.bin, 0, 16 * ((blocks + BLOCKS_PER_BAND - 1) / BLOCKS_PER_BAND) + 8, 1, -1);
+    join_none
+    wait (u_sensor.pair_row == 0 && u_sensor.pair_index == 0);
+    @(posedge sensor_clk);
+    u_dma.command_block = 0;
+    wait_start(plan_x, 100, "slice X cut after its start command");
+    s = u_dma.slice_of_plan(plan_x);
+    $display("cycle %0d: start command of slice X taken, the next marker taken at the pins in cycle %0d",
+             u_dma.start_cycle[s], pair_cycle[0][0]);
+    repeat (400)
+      @(posedge core_clk);
+    $display("cycle %0d: dma_wr_ready released", core_cycle);
+    u_dma.write_block = 0;
+    wait_end(plan_x, 2000, "slice X cut after its start command");
+    if (u_dma.end_tiles[s] != 0)
+      fail($sformatf("slice X cut after two rows ended with %0d tiles", u_dma.end_tiles[s]));
+    if (u_dma.first_offer[s] < 0)
+      fail("stimulus: the first beat of slice X was not offered before its end command");
+    $display("first beat of slice X offered in cycle %0d", u_dma.first_offer[s]);
+    s = u_dma.slice_of_plan(plan_y);
+    if (u_dma.end_tiles[s] != TILES_PER_SLICE)
+      fail($sformatf("whole slice Y ended with %0d tiles", u_dma.end_tiles[s]));
+    wait_tiles(plan_z, blocks, slice_cycles(p, blocks), "slice after X");
+    $display("cycle %0d: %0d tiles of slice Z checked, %0d beats of slice X taken before its end command",
+             core_cycle, blocks, u_dma.fetched_beats[u_dma.slice_of_plan(plan_x)]);
+    expect_no_overrun("slice after X");
+    check_start_rule(0, blocks);
+    report_latency();
+    check_progress(plan_z, 0);
+    finish_pass();
+  endtask
+
+  // TEST: CUT AT A BLOCK START
+  // Slices of 29 and 30 rows with start vectors 6 and 5 rows up alternate, each cut by the
+  // marker of the next. Band 1 of a slice starts while its last rows arrive, so its blocks are
+  // still starting, one every 256 cycles, when the next marker is due. The marker is held back
+  // until the sensor edge that is taken in the core cycle CUT_LEAD + k - 1 cycles before a block
+  // start of band 1, for slice k, so one cut reaches the sequencer in the cycle of a block start
+  // whatever its latency within the sweep. The block starts are predicted from a first
+  // write-back beat. Every slice is compared with the model, which shows a block 0 searched with
+  // the ports of the cut slice's next block.
+  task automatic test_cut_timing();
+    string next_case;
+    int slice_bins [2];
+    int plan;
+    int previous;
+    int index;
+    int rows;
+    int s;
+    int n;
+    int lead;
+    longint start;
+    realtime edge_time;
+    load_case(0, case_name);
+    if (!next_arg(next_case))
+      next_case = case_name;
+    load_case(1, next_case);
+    slice_bins[0] = params[0].bin;
+    slice_bins[1] = (params[0].bin + 1) % 10;
+    program_case(params[0], slice_bins[0]);
+    program_case(params[1], slice_bins[1]);
+    write_register(REG_IRQ_ENABLE, 32'h1F);
+    previous = -1;
+    for (int k = 0; k < CUT_SLICES; k++) begin
+      index = k % 2;
+      rows = 29 + (k / 2) % 2;
+
+      // marker aimed at a block start of the slice before
+      if (previous >= 0) begin
+        s = u_dma.slice_of_plan(previous);
+        n = u_dma.written_tiles(s);
+        if (n >= 2 * BLOCKS_PER_BAND - 1)
+          fail("stimulus: band 1 has started all its blocks before the marker is due");
+        while (u_dma.tile_first_beat[n] < 0)
+          @(posedge core_clk);
+        lead = CUT_LEAD + k - 1;
+        start = u_dma.tile_first_beat[n] - FIRST_BEAT_CYCLES;
+        edge_time = -1;
+        while (edge_time < 0 || edge_time - sensor_period_ns < $realtime + period_ns) begin
+          start += BLOCK_CYCLES_LIMIT;
+          n++;
+          edge_time = sensor_edge_in(start - lead);
+        end
+        if (n >= 2 * BLOCKS_PER_BAND)
+          fail("stimulus: band 1 has started all its blocks before the marker is due");
+        #(edge_time - sensor_period_ns - $realtime);
+      end
+
+      plan = u_dma.expect_slice(slice_bins[index], index, CHECK_EXACT, 2 * BLOCKS_PER_BAND);
+      send_rows(params[index], slice_bins[index], 0, 0, 1, -1);
+      u_dma.time_plan(plan);
+      send_rows(params[index], slice_bins[index], 1, rows - 1, 1, -1);
+      if (previous >= 0)
+        $display("cycle %0d: marker taken %0d cycles before block %0d of slice %0d is due to start", pair_cycle[0][0],
+                 start - pair_cycle[0][0], n, s);
+      send_blank(params[index]);
+      if (previous >= 0) begin
+        s = u_dma.slice_of_plan(previous);
+        if (!u_dma.ended[s] || u_dma.end_tiles[s] < BLOCKS_PER_BAND)
+          fail($sformatf("slice %0d, cut after band 0, ended %0d with %0d tiles", s, u_dma.ended[s], u_dma.end_tiles[s]));
+      end
+      previous = plan;
+    end
+    wait_tiles(previous, BLOCKS_PER_BAND, slice_cycles(params[index], BLOCKS_PER_BAND), "last slice");
+    expect_no_overrun("slices cut at block starts");
+    expect_status_bit(STATUS_TRUNCATED, 1, "slices cut at block starts");
+    report_latency();
+    finish_pass();
+  endtask
+
+  // TEST: WINDOWS ABOVE THE SLICE
+  // Slices of 20 rows with the start vector 8 rows up, so window rows 0 to 9 of band 0 all read
+  // slice row 0, in the ring macro that the writer fills with rows 8 and 16 while band 0 runs.
+  // Only band 0 runs before the next marker, and the sensor's drift moves the line phase against
+  // the block starts from slice to slice. Every band-0 block must be accumulated, with OVERRUN
+  // clear.
+  task automatic test_top_clamp();
+    case_params_t p;
+    int plan;
+    load_case(0, case_name);
+    p = params[0];
+    program_case(p, p.bin);
+    write_register(REG_IRQ_ENABLE, 32'h1F);
+    for (int k = 0; k < TOP_SLICES; k++) begin
+      plan = u_dma.expect_slice(p.bin, 0, CHECK_EXACT, BLOCKS_PER_BAND);
+      u_dma.time_plan(plan);
+      send_rows(p, p.bin, 0, 19, 1, -1);
+      wait_tiles(plan, BLOCKS_PER_BAND, slice_cycles(p, BLOCKS_PER_BAND), "band 0");
+      check_start_rule(0, BLOCKS_PER_BAND);
+      expect_no_overrun($sformatf("band 0 of slice %0d", u_dma.slice_of_plan(plan)));
+      send_blank(p);
+    end
+    report_latency();
+    finish_pass();
+  endtask
+
+  // A tile may come back unchanged only once the pins have delivered the position from which the
+  // warp start test of its block fires, since the warp starts before the first write-back beat.
+  task automatic check_warp_rule(input int index, input int first, input int last);
+    int top;
+    int limit;
+    for (int n = first; n < last; n++) begin
+      if (!u_dma.tile_unchanged[n])
+        continue;
+      top = clamp(16 * (n / BLOCKS_PER_BAND) + case_c[index][n] + DY_MIN, 0, SLICE_ROWS - 1);
+      limit = 128 * (top + RING_ROWS - 1) + warp_limit(n, case_c[index][n], case_hx[index][n]);
+      if (pins_position(u_dma.tile_first_beat[n]) < limit)
+        fail($sformatf("block %0d came back unchanged from cycle %0d, before the pins reached word %0d of row %0d",
+                       n, u_dma.tile_first_beat[n], limit % 128, limit / 128));
+    end
+  endtask
+
+  // TEST: FETCH STALL OVER BAND 0
+  // Start vector (0, -8), so window rows 0 to 9 of band 0 read slice row 0. The DMA withholds
+  // tile 4 until the sensor reaches row 30, which holds block 4 and the rest of band 0 until row
+  // 32 replaces row 0; the release point moves by STALL_STEP pairs from slice to slice. A band-0
+  // block whose warp reads row 0 after row 32 has replaced it must come back unchanged with
+  // OVERRUN, or be exact. Each slice of 48 rows is cut by the next marker.
+  task automatic test_stall_top();
+    case_params_t p;
+    int plan;
+    int s;
+    load_case(0, case_name);
+    p = params[0];
+    program_case(p, p.bin);
+    write_register(REG_IRQ_ENABLE, 32'h1F);
+    for (int k = 0; k < STALL_SLICES; k++) begin
+      plan = u_dma.expect_slice(p.bin, 0, CHECK_EXACT_OR_UNCHANGED, BLOCKS_PER_BAND);
+      u_dma.time_plan(plan);
+      u_dma.fetch_hold_plan = plan;
+      u_dma.fetch_hold_tile = 4;
+      u_dma.fetch_hold_release = 0;
+      u_dma.fetch_hold_cycle = -1;
+      fetch_release_row = STALL_ROW + (k * STALL_STEP) / PAIRS_PER_LINE;
+      fetch_release_pair = (k * STALL_STEP) % PAIRS_PER_LINE;
+      send_rows(p, p.bin, 0, 47, 1, -1);
+      s = u_dma.slice_of_plan(plan);
+      if (u_dma.written_tiles(s) < BLOCKS_PER_BAND)
+        fail($sformatf("band 0 of slice %0d not written back after 48 rows", s));
+      check_start_rule(0, BLOCKS_PER_BAND);
+      check_warp_rule(0, 0, BLOCKS_PER_BAND);
+      if (u_dma.unchanged_tiles[s] > 0)
+        expect_status_bit(STATUS_OVERRUN, 1, "band-0 tiles unchanged after the fetch stall");
+      $display("cycle %0d: band 0 of slice %0d checked, %0d tiles unchanged", core_cycle, s, u_dma.unchanged_tiles[s]);
+      send_blank(p);
+      clear_status();
+    end
+    finish_pass();
+  endtask
+
+  // TEST: FETCH STALL OVER 4,096 ROWS
+  // A whole slice A whose fetch stops before band 20. While it waits, 123 slices of one row and
+  // then a slice D of 30 rows come in, each of another bin and each replacing the one waiting
+  // before it, so the writer ends 4,096 + 29 rows past the top window row of band 22 and the
+  // ring's 12-bit row number shows 29. A's fetch then resumes, and every block from band 20 on
+  // must come back unchanged. D follows and is compared with the model.
+  task automatic test_long_stall();
+    case_params_t p;
+    int bin_d;
+    int plan_a;
+    int plan_d;
+    int s;
+    load_case(0, case_name);
+    p = params[0];
+    bin_d = (p.bin + 2) % 10;
+    program_case(p, p.bin);
+    program_bin(p, bin_d, p.alpha);
+    write_register(REG_IRQ_ENABLE, 32'h1F);
+    plan_a = u_dma.expect_slice(p.bin, 0, CHECK_EXACT, blocks_to_check(0), 20 * BLOCKS_PER_BAND);
+    u_dma.fetch_hold_plan = plan_a;
+    u_dma.fetch_hold_tile = 20 * BLOCKS_PER_BAND;
+    send_rows(p, p.bin, 0, SLICE_ROWS - 1, 1, -1);
+    send_blank(p);
+    if (u_dma.fetch_hold_cycle < 0)
+      fail("stimulus: the fetch of slice A never reached band 20");
+    for (int k = 0; k < 123; k++) begin
+      send_rows(p, bin_d, 0, 0, 1, -1);
+      send_blank(p);
+    end
+    plan_d = u_dma.expect_slice(bin_d, 0, CHECK_EXACT, BLOCKS_PER_BAND);
+    send_rows(p, bin_d, 0, 29, 1, -1);
+    send_blank(p);
+    $display("cycle %0d: fetch stream resumes", core_cycle);
+    u_dma.fetch_hold_release = 1;
+    u_dma.time_plan(plan_d);
+    // A's 480 blocks left and D's band 0 take 13 bands of block starts, and the fetch has to
+    // refill the tile slots first.
+    wait_tiles(plan_d, BLOCKS_PER_BAND, 14 * BLOCKS_PER_BAND * BLOCK_CYCLES_LIMIT, "slice D");
+    s = u_dma.slice_of_plan(plan_a);
+    if (u_dma.end_tiles[s] != TILES_PER_SLICE || u_dma.unchanged_tiles[s] != 12 * BLOCKS_PER_BAND)
+      fail($sformatf("slice A ended with %0d tiles, %0d of them unchanged", u_dma.end_tiles[s], u_dma.unchanged_tiles[s]));
+    expect_status_bit(STATUS_OVERRUN, 1, "bands 20 to 31 of slice A");
+    check_start_rule(0, BLOCKS_PER_BAND);
+    check_progress(plan_d, 0);
+    report_latency();
+    finish_pass();
+  endtask
+
+  // TEST: SLICE AFTER A LATE ONE
+  // Slice 0 is whole with every centre 8 rows down, so its last band waits for row 511 and runs
+  // into the next slice's rows. Slice 1, of another bin, has every centre 8 rows up, and must
+  // keep up from its first band on with no overrun.
+  task automatic test_late_slice();
+    string next_case;
+    int bin_b;
+    int plan_a;
+    int plan_b;
+    int blocks;
+    load_case(0, case_name);
+    if (!next_arg(next_case))
+      next_case = case_name;
+    load_case(1, next_case);
+    bin_b = (params[0].bin + 7) % 10;
+    program_case(params[0], params[0].bin);
+    program_case(params[1], bin_b);
+    write_register(REG_IRQ_ENABLE, 32'h1F);
+    blocks = blocks_to_check(1);
+    plan_a = u_dma.expect_slice(params[0].bin, 0, CHECK_EXACT, blocks_to_check(0));
+    plan_b = u_dma.expect_slice(bin_b, 1, CHECK_EXACT, blocks);
+    u_dma.timed_plan = plan_b;
+    send_rows(params[0], params[0].bin, 0, SLICE_ROWS - 1, 1, -1);
+    expect_no_overrun("slice 0");
+    send_blank(params[0]);
+    fork
+      send_rows(params[1], bin_b, 0, 16 * (blocks / BLOCKS_PER_BAND) + 16, 1, -1);
+    join_none
+    wait_tiles(plan_b, blocks, slice_cycles(params[1], blocks) + 20 * 720, "slice after the late one");
+    $display("cycle %0d: %0d tiles of slice 1 checked", core_cycle, blocks);
+    expect_no_overrun("slice after the late one");
+    check_start_rule(1, blocks);
+    report_latency();
+    check_progress(plan_b, 0);
+    finish_pass();
+  endtask
+
   // MAIN
   // Design assertions stay off until every reset has been held for its minimum, since the reset
   // synchronizers start from random states in some runs.
@@ -1951,7 +2446,12 @@ module mca_tb;
     void'($urandom(seed));
     u_dma.random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1;
     sensor_phase_ns = $urandom_range(0, 17000) / 1000.0;
-    timeout_cycles = (test == "whole_slice") ? 600000 : 200000;
+    if ($value$plusargs("then=%s", then_test)) begin
+      if (!$value$plusargs("then_case=%s", then_case))
+        then_case = "workload";
+      void'($value$plusargs("then_next=%s", then_next));
+    end
+    timeout_cycles = run_timeout(test);
     void'($value$plusargs("timeout=%d", timeout_cycles));
     $display("run %s, case %s, seed %0d, core period %0.3f ns, sensor period %0.3f ns, sensor phase %0.3f ns",
              test, case_name, seed, period_ns, sensor_period_ns, sensor_phase_ns);
@@ -1962,7 +2462,23 @@ module mca_tb;
       run_sensor_clock();
     join_none
     power_up();
-    case (test)
+    run_test(test);
+  end
+
+  // WATCHDOG LIMITS
+  function automatic longint run_timeout(string name);
+    case (name)
+      "whole_slice", "late_slice", "ended_stream": return 600000;
+      "stall_top", "top_clamp": return 300000;
+      "end_order": return 700000;
+      "cut_timing": return 400000;
+      "long_stall": return 1600000;
+      default: return 200000;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_case(0);
       "roll": test_case(0);
       "stalls": test_case(1);
@@ -1974,8 +2490,15 @@ module mca_tb;
       "registers": test_registers();
       "sensor_reset": test_sensor_reset();
       "core_reset": test_core_reset();
-      default: fail({"unknown test ", test});
+      "end_order": test_end_order();
+      "ended_stream": test_ended_stream();
+      "cut_timing": test_cut_timing();
+      "top_clamp": test_top_clamp();
+      "stall_top": test_stall_top();
+      "long_stall": test_long_stall();
+      "late_slice": test_late_slice();
+      default: fail({"unknown test ", name});
     endcase
-  end
+  endtask
 
 endmodule

@@ -46,18 +46,22 @@ module mca_tb_dma
     int          case_index;
     check_mode_t mode;
     int          check_tiles;
+    int          unchanged_from;
   } plan_t;
 
   plan_t plan [$];
   int    plans_made = 0;
 
-  function automatic int expect_slice(int bin, int case_index, check_mode_t mode, int check_tiles);
+  // Tiles from unchanged_from on must come back as they were fetched.
+  function automatic int expect_slice(int bin, int case_index, check_mode_t mode, int check_tiles,
+                                      int unchanged_from = TILES_PER_SLICE);
     plan_t entry;
     entry.id = plans_made;
     entry.bin = bin;
     entry.case_index = case_index;
     entry.mode = mode;
     entry.check_tiles = check_tiles;
+    entry.unchanged_from = unchanged_from;
     plan.push_back(entry);
     plans_made++;
     return entry.id;
@@ -70,6 +74,7 @@ module mca_tb_dma
   int          slice_case [MAX_SLICES];
   check_mode_t slice_mode [MAX_SLICES];
   int          slice_check_tiles [MAX_SLICES];
+  int          slice_unchanged_from [MAX_SLICES];
   int          fetched_beats [MAX_SLICES];
   int          written_beats [MAX_SLICES];
   int          unchanged_tiles [MAX_SLICES];
@@ -78,6 +83,7 @@ module mca_tb_dma
   int          end_tiles [MAX_SLICES];
   int          dropped_after_end [MAX_SLICES];
   longint      start_cycle [MAX_SLICES];
+  longint      first_offer [MAX_SLICES];
 
   // timing of one slice
   int          timed_plan = 0;
@@ -119,6 +125,15 @@ module mca_tb_dma
     return -1;
   endfunction
 
+  function automatic int open_slices();
+    int count;
+    count = 0;
+    for (int s = 0; s < slices; s++)
+      if (!ended[s] && !abandoned[s])
+        count++;
+    return count;
+  endfunction
+
   task automatic fail(string message);
     $display("BENCH FAIL: DMA %s at cycle %0d", message, cycle);
     $error("DMA %s", message);
@@ -139,6 +154,13 @@ module mca_tb_dma
   int     write_hold_cycles = 0;
   longint write_hold_start = -1;
   longint write_hold_end = -1;
+  bit     command_block = 0;               // dma_cmd_ready low while set
+  bit     write_block = 0;                 // dma_wr_ready low while set
+  int     first_beat_delay = 0;            // cycles from a start command to the slice's first beat
+  int     fetch_hold_plan = -1;            // the fetch stops before this slice's tile fetch_hold_tile
+  int     fetch_hold_tile = 0;
+  bit     fetch_hold_release = 0;
+  longint fetch_hold_cycle = -1;           // cycle in which the fetch reached the held tile
 
   initial begin
     dma_cmd_ready = 0;
@@ -197,6 +219,9 @@ module mca_tb_dma
     plan_t entry;
     if (plan.size() == 0)
       fail($sformatf("start command for bin %0d without a slice marker for it", bin));
+    if (open_slices() > 1)
+      fail($sformatf("start command for bin %0d while %0d slices from slice %0d have not ended", bin, open_slices(),
+                     open_slice()));
     entry = plan.pop_front();
     if (entry.bin != bin)
       fail($sformatf("start command for bin %0d, expected bin %0d", bin, entry.bin));
@@ -207,6 +232,7 @@ module mca_tb_dma
     slice_case[slices] = entry.case_index;
     slice_mode[slices] = entry.mode;
     slice_check_tiles[slices] = entry.check_tiles;
+    slice_unchanged_from[slices] = entry.unchanged_from;
     fetched_beats[slices] = 0;
     written_beats[slices] = 0;
     unchanged_tiles[slices] = 0;
@@ -215,6 +241,7 @@ module mca_tb_dma
     end_tiles[slices] = -1;
     dropped_after_end[slices] = 0;
     start_cycle[slices] = cycle;
+    first_offer[slices] = -1;
     $display("cycle %0d: start command, bin %0d, slice %0d", cycle, bin, slices);
     slices++;
   endtask
@@ -256,7 +283,7 @@ module mca_tb_dma
       command_waited = 0;
     else if (dma_cmd_valid)
       command_waited++;
-    dma_cmd_ready <= command_waited >= command_hold && !chance(command_stall_percent);
+    dma_cmd_ready <= !command_block && command_waited >= command_hold && !chance(command_stall_percent);
   end
 
   // FETCH STREAM
@@ -288,6 +315,22 @@ module mca_tb_dma
     return write_hold_start >= 0 && cycle < write_hold_end;
   endfunction
 
+  // The first beat of a slice waits first_beat_delay cycles after its start command, and the
+  // held tile waits for its release.
+  function automatic bit fetch_waits();
+    if (fetch_tile == 0 && fetch_beat == 0 && cycle < start_cycle[fetch_slice] + first_beat_delay)
+      return 1;
+    if (slice_plan[fetch_slice] == fetch_hold_plan && fetch_tile == fetch_hold_tile && fetch_beat == 0 &&
+        !fetch_hold_release) begin
+      if (fetch_hold_cycle < 0) begin
+        fetch_hold_cycle = cycle;
+        $display("cycle %0d: fetch stream held before tile %0d of slice %0d", cycle, fetch_tile, fetch_slice);
+      end
+      return 1;
+    end
+    return 0;
+  endfunction
+
   always @(posedge core_clk) begin
     if (powered_up && dma_rd_valid && dma_rd_ready) begin
       if (offered_stray) begin
@@ -316,7 +359,7 @@ module mca_tb_dma
         offered_stray = 1;
         dma_rd_data <= {$urandom, $urandom};
         dma_rd_first <= 0;
-      end else if (fetch_pending() && (write_hold_active() || !chance(fetch_stall_percent))) begin
+      end else if (fetch_pending() && !fetch_waits() && (write_hold_active() || !chance(fetch_stall_percent))) begin
         if (last_beat_delay > 0 && fetch_beat == BEATS_PER_TILE - 1 && fetch_tile % 4 == 3 &&
             delayed_tile != fetch_slice * TILES_PER_SLICE + fetch_tile) begin
           delayed_tile = fetch_slice * TILES_PER_SLICE + fetch_tile;
@@ -327,6 +370,8 @@ module mca_tb_dma
         end else begin
           offered = 1;
           offered_slice = fetch_slice;
+          if (fetch_tile == 0 && fetch_beat == 0 && first_offer[fetch_slice] < 0)
+            first_offer[fetch_slice] = cycle;
           dma_rd_data <= start_beat(cases[slice_case[fetch_slice]], fetch_tile, fetch_beat);
           dma_rd_first <= (fetch_tile == 0 && fetch_beat == 0);
         end
@@ -350,6 +395,8 @@ module mca_tb_dma
 
   task automatic report_mismatch(input int s, input int tile, input int beat, input logic [63:0] want,
                                  input logic [63:0] got, input string against);
+    if (got === start_beat(cases[slice_case[s]], tile, beat))
+      $display("tile %0d of slice %0d comes back as it was fetched", tile, s);
     $display("MISMATCH slice %0d bin %0d tile %0d (bx %0d, by %0d) beat %0d (row %0d, columns %0d..%0d): %s %016h, got %016h",
              s, slice_bin[s], tile, tile % BLOCKS_PER_BAND, tile / BLOCKS_PER_BAND, beat, beat / 4,
              4 * (beat % 4), 4 * (beat % 4) + 3, against, want, got);
@@ -379,7 +426,12 @@ module mca_tb_dma
     end
     start_value = start_beat(cases[slice_case[s]], tile, beat);
     expected_value = (tile < slice_check_tiles[s]) ? expected_beat(slice_case[s], tile * BEATS_PER_TILE + beat) : '0;
-    case (slice_mode[s])
+    if (tile >= slice_unchanged_from[s]) begin
+      if (data !== start_value)
+        report_mismatch(s, tile, beat, start_value, data, "expected unchanged");
+      if (beat == BEATS_PER_TILE - 1)
+        unchanged_tiles[s]++;
+    end else case (slice_mode[s])
       CHECK_EXACT:
         if (tile < slice_check_tiles[s] && data !== expected_value)
           report_mismatch(s, tile, beat, expected_value, data, "expected");
@@ -406,7 +458,8 @@ module mca_tb_dma
         end
       default: ;
     endcase
-    if (beat == BEATS_PER_TILE - 1 && slice_mode[s] == CHECK_EXACT_OR_UNCHANGED && tile < slice_check_tiles[s]) begin
+    if (beat == BEATS_PER_TILE - 1 && slice_mode[s] == CHECK_EXACT_OR_UNCHANGED && tile < slice_check_tiles[s] &&
+        tile < slice_unchanged_from[s]) begin
       if (!tile_matches_expected && !tile_matches_start) begin
         $display("tile %0d is neither the expected result nor unchanged: unchanged differs first at beat %0d (start %016h)",
                  tile, first_start_miss, first_start_miss_want);
@@ -446,7 +499,7 @@ module mca_tb_dma
       $display("cycle %0d: dma_wr_ready held low for %0d cycles at tile %0d beat %0d", cycle, write_hold_cycles,
                write_hold_tile, write_hold_beat);
     end
-    dma_wr_ready <= !write_hold_active() && !chance(write_stall_percent);
+    dma_wr_ready <= !write_block && !write_hold_active() && !chance(write_stall_percent);
   end
 
 endmodule
