@@ -839,6 +839,9 @@ module mca_tb;
     u_dma.fetch_stall_percent = 0;
     u_dma.write_stall_percent = 0;
     u_dma.last_beat_delay = 0;
+    u_dma.first_beat_delay = 0;
+    u_dma.command_block = 0;
+    u_dma.write_block = 0;
     pause_row = -1;
     pause_lines = 0;
     extra_pairs_row = 3;
@@ -2141,7 +2144,7 @@ module mca_tb;
 
     // part 2
     u_dma.command_block = 1;
-    u_dma.first_beat_delay = 40;
+    u_dma.first_beat_delay = 100000;
     send_blank(p);
     plan_x = u_dma.expect_slice(bin_x, 1, CHECK_NONE, 0);
     plan_z = u_dma.expect_slice(p.bin, 0, CHECK_EXACT, blocks);
@@ -2164,7 +2167,13 @@ module mca_tb;
       @(posedge core_clk);
     $display("cycle %0d: dma_wr_ready released", core_cycle);
     u_dma.write_block = 0;
+
+    // X's end command waits 600 cycles after Y's, and X's first beat comes between the two.
+    u_dma.command_hold = 600;
+    wait_end(plan_y, 2000, "whole slice Y");
+    u_dma.first_beat_delay = 0;
     wait_end(plan_x, 2000, "slice X cut after its start command");
+    u_dma.command_hold = 0;
     if (u_dma.end_tiles[s] != 0)
       fail($sformatf("slice X cut after two rows ended with %0d tiles", u_dma.end_tiles[s]));
     if (u_dma.first_offer[s] < 0)
