@@ -8,6 +8,7 @@ Ports, registers and protocols are in the Rebab-MCA interface, and the arithmeti
 
 The figures and tables below are those of the seventh closing run's database (Closure, section Seventh closing run), from its final database, its sign-off report and the views written from it.
 That run is one ``make signoff`` in a fresh clone at 201778a, from synthesis to the views.
+Its RTL is that of 1334dad. The RTL at 105de44 changes the block's behaviour at its ports only where the interface now states it (end commands in slice order, the dropped stream of a slice cut before its first beat, late windows), and its layout is not yet closed, so the figures and views here are not yet those of the current RTL.
 Views for the SoC are to be written with ``make views`` from the database that is handed over.
 
 The sign-off command passed on that database (SIGNOFF PASS), and so did every check of the project, the clock trunk check among them (see What was run and what was not).

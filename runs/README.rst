@@ -341,3 +341,21 @@ A record of each run's cause and fix is in the file named in the last column.
      - 0 markers, 862 rules, 2 h 33 min
      -
      - ``closure.rst``
+   * - eighth closing run, first attempt: fresh clone, ``make signoff`` at 105de44 (RTL mends) from synthesis on
+     - detailed routing, stopped (DRT-0218 on a trunk's cut guides)
+     - +0.010 (global route)
+     - 0
+     - +0.066 (fast, global route)
+     - 0
+     -
+     - 1,025,753 (global route)
+     - ``closure.rst``
+   * - eighth closing run: same clone with the guide check (27a20c8)
+     - trunk stage, not closed at the landing
+     - +0.253 (route)
+     - 0
+     - -0.039 (fast, route)
+     - 0
+     - 40 limits at routing; trunk stage round 1 with 33 trunks off Metal4 and repair passes not clean
+     - 1,026,074 (route)
+     - ``closure.rst``
