@@ -65,6 +65,21 @@ proc detour_count { net reach_um } {
 }
 
 
+# GLOBAL ROUTES
+# The nets to route take their guides from a global route of every net,
+# with the routing stage's layer adjustments, before the other nets are
+# held, as the ECO's route pass does. Routed alone, with the held nets'
+# wires read as blockages, the global router sent long nets along Metal2
+# and Metal3 where the held wires left no room: in the eighth closing run,
+# 303 nets released by one repair pass, most of them buses over 100 um
+# long, began detailed routing with 5,545 violations and ended it with 101.
+proc route_globally { } {
+  set_global_routing_layer_adjustment Metal2 0.5
+  set_global_routing_layer_adjustment Metal3 0.3
+  set_global_routing_layer_adjustment Metal4-Metal5 0.1
+  global_route -allow_congestion
+}
+
 # Routes the given nets from new global routes, every other net held. Pin
 # access is the database's own, from the last routing: the router computes
 # none for pins of held nets, and writing back the access points of the
@@ -72,13 +87,13 @@ proc detour_count { net reach_um } {
 proc route_alone { nets report end_iteration args } {
   global held
   set held {}
-  hold_nets $nets
   foreach net $nets {
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -allow_congestion
+  route_globally
+  hold_nets $nets
   set trunks {}
   foreach net $nets {
     set rule [$net getNonDefaultRule]
