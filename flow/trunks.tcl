@@ -282,7 +282,9 @@ if { $pass == "access" } {
 # next pass. The pass repeats on its own violations, and a round
 # whose repairs do not come clean is dropped (flow/backend.mk). A violation
 # against a held net stays to the router's last iteration, and the next
-# repair releases that net, so a pass ends early too.
+# repair releases that net, so a pass ends early too: after twelve
+# iterations, by which the count had stopped falling in the repair passes
+# read.
 set before [file rootname $::env(MCA_IN)]
 set file [open $before.targets]
 set names [string trim [read $file]]
@@ -407,6 +409,33 @@ foreach name [lsort [array names violated]] {
   puts $file [list $name $violated($name)]
 }
 close $file
+# The boxes of each net's violations over the reports in a row that it
+# was in, this one included.
+array set history {}
+if { [file exists $before.history] } {
+  set file [open $before.history]
+  foreach line [split [string trim [read $file]] \n] {
+    if { $line ne "" } {
+      set name [lindex $line 0]
+      if { [info exists violated($name)] } {
+        lappend history($name) [lrange $line 1 4]
+      }
+    }
+  }
+  close $file
+}
+foreach nets $all_violations box $all_boxes {
+  foreach name $nets {
+    lappend history($name) $box
+  }
+}
+set file [open $stem.history w]
+foreach name [lsort [array names history]] {
+  foreach box [lsort -unique $history($name)] {
+    puts $file [concat [list $name] $box]
+  }
+}
+close $file
 array set repair {}
 set plain_boxes {}
 foreach nets $all_violations box $all_boxes {
@@ -443,17 +472,18 @@ foreach nets $all_violations box $all_boxes {
   }
   foreach name $plain {
     if { $violated($name) >= 3 } {
-      lappend plain_boxes $box
-      break
+      set plain_boxes [concat $plain_boxes $history($name)]
     }
   }
 }
 # Two nets routed again together can trade a violation to and fro between
-# passes, each time against another held neighbour. So where a net without
-# the rule was in a violation of the last three reports, the nets without
-# the rule near the new violation are routed again with it (within near_um
-# of its box).
+# passes, each time against another held neighbour, and one net can move
+# its violation between two places. So where a net without the rule was in
+# a violation of the last three reports, the nets without the rule near
+# each of its violations in those reports are routed again with it (within
+# near_um of their boxes).
 set near_um 1.5
+set plain_boxes [lsort -unique $plain_boxes]
 set near_nets [nets_near $plain_boxes $near_um]
 foreach net $near_nets {
   set repair([$net getName]) 1
@@ -515,7 +545,7 @@ close $file
 puts "TRUNK repair pass: [llength $all_violations] violations, [llength $nets] nets routed again, $windowed of them trunks with windows, [llength $wait] nets waiting"
 set unrouted 0
 if { [llength $nets] > 0 } {
-  route_alone $nets $stem.drc.rpt 24 {*}$obstruct
+  route_alone $nets $stem.drc.rpt 12 {*}$obstruct
   foreach net $nets {
     if { [$net getWire] == "NULL" } {
       incr unrouted
