@@ -351,11 +351,29 @@ A record of each run's cause and fix is in the file named in the last column.
      - 1,025,753 (global route)
      - ``closure.rst``
    * - eighth closing run: same clone with the guide check (27a20c8)
-     - trunk stage, not closed at the landing
+     - trunk stage, stopped at the session's end
      - +0.253 (route)
      - 0
      - -0.039 (fast, route)
      - 0
-     - 40 limits at routing; trunk stage round 1 with 33 trunks off Metal4 and repair passes not clean
+     - 40 limits at routing; trunk stage round 1 with 33 trunks off Metal4, its third repair pass 101 violations after 303 released nets were routed again
      - 1,026,074 (route)
+     - ``closure.rst``
+   * - trunk repair tries on the eighth closing run's routing, scratch copies of the trunk stage: long nets held; guides from a global route of every net
+     - trunk stage, round 1
+     -
+     -
+     -
+     -
+     - long nets held: 5 violations of trunks against VSS and a macro stayed; global route of every net: 1,786 violations at the first iteration of the released nets' pass (5,545 before), round clean after the repair of a moving violation
+     -
+     - ``closure.rst``
+   * - eighth closing run: same clone at 0bccf4d (global routes and repair of moving violations in the trunk stage), trunk stage to views
+     - sign-off, own checks, views
+     - +0.313
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0 (main rules); trunk stage 1 h 58 min, 0 trunks off Metal4; SIGNOFF FAIL on the record alone
+     - 1,027,426
      - ``closure.rst``
