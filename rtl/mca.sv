@@ -249,6 +249,7 @@ module mca (
   logic        truncate;
   logic        takeover;
   logic        void_end;
+  logic        stream_begun;
   logic        fetch_valid;
   logic [63:0] fetch_data;
   logic        fetch_pop;
@@ -258,9 +259,6 @@ module mca (
   logic [63:0] writeback_data;
   logic        writeback_last;
   logic        tile_written;
-
-  // An end command with no tiles closes a slice that started no block.
-  assign void_end = dma_cmd_valid && dma_cmd_ready && dma_cmd_end && dma_cmd_tiles == '0;
 
   mca_tile_buffer u_tile (
     .clk              (core_clk),
@@ -297,6 +295,7 @@ module mca (
     .flush        (truncate),
     .takeover     (takeover),
     .void_end     (void_end),
+    .begun        (stream_begun),
     .fetch_valid  (fetch_valid),
     .fetch_data   (fetch_data),
     .fetch_pop    (fetch_pop)
@@ -389,6 +388,8 @@ module mca (
     .first_write        (first_write),
     .truncate           (truncate),
     .takeover           (takeover),
+    .stream_begun       (stream_begun),
+    .void_end           (void_end),
     .tile_written       (tile_written),
     .dma_cmd_valid      (dma_cmd_valid),
     .dma_cmd_ready      (dma_cmd_ready),

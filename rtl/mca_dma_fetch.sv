@@ -11,7 +11,8 @@ module mca_dma_fetch (
 
   input  logic        flush,            // truncated slice: drop held beats until the next first beat
   input  logic        takeover,         // a new slice becomes the current one
-  input  logic        void_end,         // end command with no tiles taken
+  input  logic        void_end,         // end command of a void slice taken
+  output logic        begun,            // the current slice's first beat was taken
   output logic        fetch_valid,
   output logic [63:0] fetch_data,
   input  logic        fetch_pop
@@ -20,7 +21,6 @@ module mca_dma_fetch (
   logic        transfer;
   logic        push;
   logic        dropping;
-  logic        begun;
   logic [1:0]  voids;
   logic        stale;
   logic        taking;

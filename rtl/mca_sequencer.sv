@@ -31,6 +31,8 @@ module mca_sequencer
   input  logic               first_write,
   output logic               truncate,
   output logic               takeover,
+  input  logic               stream_begun,
+  output logic               void_end,
   input  logic               tile_written,
 
   output logic               dma_cmd_valid,
@@ -92,7 +94,6 @@ module mca_sequencer
     CENTRE,
     LIMITS,
     WORDS,
-    LATE,
     ARMED
   } prepare_state_t;
 
@@ -127,6 +128,9 @@ module mca_sequencer
 
   // SLICE STATE
   logic               latest_processed;
+  logic               current_void;
+  logic               ending_void;
+  logic               command_void;
   logic               pending_valid;
   slice_settings_t    pending;
   logic               current_valid;
@@ -185,12 +189,6 @@ module mca_sequencer
   logic [6:0]         left_limited;
   logic [11:0]        late_row;
   logic [7:0]         late_limit;
-  logic [11:0]        late_rows;
-  logic signed [10:0] late_excess;
-  logic [3:0]         late_shift;
-  logic signed [5:0]  late_c;
-  logic               late_move;
-  logic               shifted;
   logic               present;
   logic               presented;
   logic [5:0]         presented_age;
@@ -369,6 +367,8 @@ module mca_sequencer
       current_started <= '0;
       current_written <= '0;
       ending_valid <= 1'b0;
+      ending_void <= 1'b0;
+      current_void <= 1'b0;
       ending_bin <= '0;
       ending_started <= '0;
       ending_written <= '0;
@@ -380,8 +380,13 @@ module mca_sequencer
         current_tag <= !current_tag;
         current_started <= '0;
         current_written <= '0;
+        current_void <= 1'b0;
         start_pending <= 1'b1;
       end else begin
+        // A slice truncated before its first fetch beat was taken is void.
+        if (truncate) begin
+          current_void <= !stream_begun;
+        end
         if (truncate || (decide && current_started == 11'(LAST_BLOCK))) begin
           current_open <= 1'b0;
         end
@@ -401,6 +406,7 @@ module mca_sequencer
 
       if (promote && current_valid) begin
         ending_valid <= 1'b1;
+        ending_void <= current_void;
         ending_bin <= current.bin;
         ending_started <= current_started;
         ending_written <= current_written;
@@ -430,8 +436,10 @@ module mca_sequencer
       dma_cmd_end <= 1'b0;
       dma_cmd_bin <= '0;
       dma_cmd_tiles <= '0;
+      command_void <= 1'b0;
     end else if (command_free) begin
       dma_cmd_valid <= send_start || send_end_ending || send_end_current;
+      command_void <= !send_start && (send_end_ending ? ending_void : send_end_current && current_void);
       if (send_start) begin
         dma_cmd_end <= 1'b0;
         dma_cmd_bin <= current.bin;
@@ -448,6 +456,10 @@ module mca_sequencer
     end
   end
 
+  // The end command of a void slice, taken by the DMA, ends the dropping of
+  // that slice's stream.
+  assign void_end = dma_cmd_valid && dma_cmd_ready && dma_cmd_end && command_void;
+
   // BLOCK PREPARATION
   // The next block's centre and rows are worked out while the previous block
   // runs: the centre from the block above, the window limits, then the rows
@@ -462,8 +474,6 @@ module mca_sequencer
         IDLE:    state <= current_valid && current_open && !promote ? CENTRE : IDLE;
         CENTRE:  state <= LIMITS;
         LIMITS:  state <= WORDS;
-        WORDS:   state <= LATE;
-        LATE:    state <= late_move ? LIMITS : ARMED;
         default: state <= ARMED;
       endcase
     end
@@ -526,7 +536,6 @@ module mca_sequencer
     if (!rst_n) begin
       hx <= '0;
       c <= '0;
-      shifted <= 1'b0;
       bottom_row <= '0;
       top_limited <= '0;
       x_max <= '0;
@@ -537,11 +546,6 @@ module mca_sequencer
       if (state == CENTRE) begin
         hx <= clamp_x(by == 5'd0 || current.init ? current.start_vx : above.seed_x);
         c <= 5'(centre_y);
-        shifted <= 1'b0;
-      end
-      if (late_move) begin
-        c <= c + 5'(late_shift);
-        shifted <= 1'b1;
       end
       if (state == LIMITS) begin
         bottom_row <= top_row > 10'sd511 - 10'(WINDOW_ROWS - 1) ? 9'd511 : 9'(top_row + 10'(WINDOW_ROWS - 1));
@@ -555,21 +559,6 @@ module mca_sequencer
       end
     end
   end
-
-  // LATE WINDOW
-  // A block prepared while the writer is within reach of its top row moves
-  // its window down by the rows that keep the warp-start test from firing
-  // with 120 more words written, the most the writer can write before the
-  // block's last read of that row. A window above the slice, a move of more
-  // than three rows or one past c = 8 is left to the overrun tests.
-  assign late_rows = row_offset - 12'(top_limited) - 12'd31;
-  assign late_excess = (late_rows == 12'hFFF ? -11'sd128 : 11'({late_rows[1:0], 7'd0}))
-                     + 11'(wr_words) + 11'sd120 - 11'(late_limit) + 11'sd1;
-  assign late_shift = 4'((late_excess + 11'sd127) >>> 7);
-  assign late_c = 6'(c) + $signed({2'b00, late_shift});
-  assign late_move = state == LATE && !shifted && !lapped && top_row >= 10'sd0
-                  && (late_rows == 12'hFFF || late_rows <= 12'd2) && late_excess > 11'sd0
-                  && late_shift <= 4'd3 && late_c <= 6'sd8;
 
   // BLOCK PORTS
   // The search feed reads a block's first window rows before its start, so
