@@ -216,7 +216,9 @@ The block needs a line period of at least 360 sensor clocks and at least 8 blank
 At 360 to 368 sensor clocks per line and 520 line periods per slice the block keeps up with 300 slices/s.
 An earlier line, or a DMA stall that holds a band for more than the ring margin (60 to 370 core cycles at the minimum line period, depending on the motion), lets the sensor overwrite a row still in use.
 The block then sets OVERRUN and writes the affected blocks back unchanged.
-A block that finds the writer up to about three rows too far on when it is prepared moves its search window down by up to three rows instead, as long as its centre stays at most 8 rows down (specification, section Late windows).
+One case breaks the promise above at the stated line period.
+A slice that follows one whose last bands sit low (centres near 8 rows down) starts late, and when its own centres sit high, some blocks of its band 1 overrun (about four blocks with centres 8 rows down and then 8 rows up).
+They are written back unchanged with OVERRUN, as for a stall (specification, section Sensor timing).
 
 DMA streams
 -----------
@@ -242,7 +244,8 @@ The first beat of a slice has ``dma_rd_first`` high.
 The block takes beats only while it has a free tile slot, so ``dma_rd_ready`` can stay low for hundreds of cycles.
 After core reset and after a truncated slice, the block takes and drops every beat until one with ``dma_rd_first``, so a beat that the DMA could not withdraw does not shift the next slice.
 A slice truncated before its first beat was taken is void.
-The block then drops every beat, first beats too, until its end command (with no tiles) has been taken, and also drops a beat that the DMA presented before that and still holds.
+The block then drops every beat, first beats too, until the void slice's own end command (with no tiles) has been taken, and also drops a beat that the DMA presented before that and still holds.
+The end command of a slice that took beats but started no block also has no tiles, and does not end the drop.
 
 Write-back stream
 ~~~~~~~~~~~~~~~~~

@@ -20,9 +20,6 @@ From these times the model measures four margins, in core cycles, for every bloc
 * The feed margin runs from the cycle in which the last word of a window row reaches the row buffer to the cycle in which the chain takes the row. A negative value is a late window row.
 * The warp rule margin runs from the warp start to the cycle in which the writer's position reaches ``L = 128 + max(0, q_lo - 4) - ceil(16 n / 5)`` words, counted from the start of row ``g(T) + 31``. Here ``q_lo = min(127, max(0, 16 bx + hx - 16) div 5)``, and ``n = max(0, -(16 by + c + DY_MIN))`` is the number of window rows above the slice.
 
-The late-window margin of a block whose top window row lies inside the slice is the number of words that the writer can still write, at the block's preparation four cycles after the previous block's start, before the block would move its window down (specification, section Late windows).
-The model counts the blocks that would move but keeps their windows.
-
 A negative data margin means that the block reads overwritten pixels.
 A negative rule margin means that the overrun test of the specification fires.
 The functions ``read_overrun`` and ``warp_overrun`` state the two tests on a writer position (``warp_limit`` gives ``L``), and the tests in ``tests/model`` check them against the margins on hand-worked blocks.
@@ -210,9 +207,6 @@ In band 0 the window rows above the slice clamp to row 0, and the warp reads row
 The limit ``L`` is ``ceil(16 n / 5)`` words lower for these blocks to cover the extra ``16 n`` cycles, and the data margin left on them is 16 cycles or more on the stimuli that read the top window row.
 At the specified line period these cases leave more than 750 cycles, and down to 320 sensor clocks no block of any stimulus loses data without an overrun (``python3 model/residency.py --line-clocks 320``), so they matter only for a band that a DMA stall has delayed.
 
-No window moves at 360 sensor clocks: the late-window margin is 116 words or more on every stimulus, least on the ring clamp stimulus with ``hx`` = -64.
-At 320 sensor clocks every stimulus has blocks that would move, from 30 to 240 a slice.
-
 Not modelled
 ------------
 
@@ -222,4 +216,4 @@ Since repeated window rows are not read, a window above the slice reads row 0's 
 The model reads rows 0 and 1 of a window from ``S - 28`` and ``S - 12``, the earliest cycles that the specification names, and a feed that reads them earlier only gains search margin.
 The timing model covers one slice followed by the next one after the blank lines.
 It does not cover a slice that follows a late one, whose first bands start late because the last bands of the slice before sat low.
-The late windows keep such bands in the ring, and the testbench checks one such pair of slices.
+Such a slice can lose blocks of its band 1 to overruns at the specified line period (specification, section Sensor timing), and the testbench run ``late_slice`` shows one such pair of slices.

@@ -200,16 +200,6 @@ Block ``n`` starts in cycle ``S(n)`` when all of the following hold:
 The search feed reads window row ``w`` no earlier than cycle ``S + 16 (w - 2)``, so it reads the bottom row at least ``16 (12 + V)`` cycles after the start (240 or more), and the writer fills 40 words in 200 cycles while a line streams, so the bottom row is complete when it is read.
 Every block waits for its own bottom row, so windows that slope down cost nothing unless they drop faster than a third of a row per block.
 
-Late windows
-~~~~~~~~~~~~
-
-A band that starts late, such as the first bands of a slice after one whose last bands sat low, can find the writer within reach of its top rows.
-A block is prepared in the cycles after the previous block's start, and its last read of the top row comes at most about 580 cycles later, in which the writer writes at most 120 words.
-If the warp-start test, with the window's top row ``T >= 0`` and the writer's position then, would fire with 120 more words written, the window moves down by the fewest rows ``k`` that keep it from firing (``c`` becomes ``c + k``).
-The move is made only for ``k`` of 1 to 3 and ``c + k <= 8``, and at most once a block.
-A later block, or a window above the slice, is left to the overrun tests.
-At the specified line period a band that follows an on-time band never moves (``model/residency.py``).
-
 Search timing
 ~~~~~~~~~~~~~
 
@@ -331,6 +321,11 @@ Ten bins at 30 frames/s need 300 slices/s, which is a line period of at most 737
 The top row of a band must stay in the ring until the band's last block has used it.
 At the minimum line period the band's first block starts when the writer reaches its bottom row, the band's last block has used its top row about 10,330 cycles later, and the row that replaces the top row reaches that block's columns about 10,630 cycles later, which leaves about 300 cycles.
 The reference model measures this margin for every run's stimulus and reports the smallest value.
+
+That margin assumes that the band's first block starts when the writer reaches its bottom row.
+A slice whose last bands sit low (centres near 8 rows down) starts its last block up to about 15,200 cycles after its row 511, and the next slice's blocks can start only after that, so the next slice's first bands start late.
+With the previous slice's centres at 8 rows down and the next slice's at 8 rows up, band 1 of the next slice loses about four blocks to overruns at the minimum line period (testbench run ``late_slice``).
+No window moves to avoid this, since the grid must stay on the centre rule, so these blocks are written back unchanged with OVERRUN.
 
 Throughput
 ----------

@@ -21,8 +21,6 @@ ROW_WORDS = 128
 FEED_WORDS = 7
 GLOBAL_ROWS = 4096
 WARP_WORD_MARGIN = 4
-LATE_LOOKAHEAD_WORDS = 120  # writer words from a block's preparation to its last read of the top row
-PREPARE_DELAY = 4          # previous block's start to the late-window decision
 
 MARGINS = ("data", "search", "feed", "warp")
 RULES = ("search", "feed", "warp")
@@ -86,7 +84,6 @@ class RingSchedule:
         self.starts = []
         self.warp_starts = []
         self.margins = {name: [] for name in MARGINS}
-        self.late = []
         self.band_state = None
 
     # WRITER
@@ -198,16 +195,6 @@ class RingSchedule:
         data = (self.word_written(rows + RING_ROWS, low_word[:, None]) - use_end - 1).min(axis=1)
 
         self.band_state = (starts, data)
-
-        # late window: words to spare before the block would move its window down
-        limit = warp_limit(bx, hx)
-        for x in range(BLOCKS_PER_BAND):
-            n = by * BLOCKS_PER_BAND + x
-            if n == 0 or top[x] < 0:
-                continue
-            row, words = self.writer_position(self.starts[n - 1] + PREPARE_DELAY)
-            position = ROW_WORDS * (row - int(top[x]) - RING_ROWS + 1) + words
-            self.late.append(int(limit[x]) - position - LATE_LOOKAHEAD_WORDS - 1)
         self.warp_starts.extend(int(value) for value in warp_start)
         for name, values in (("search", search), ("feed", feed), ("warp", warp)):
             self.margins[name].extend(int(value) for value in values)
@@ -340,8 +327,6 @@ def report_stimulus(name, ring, stimulus, line_clocks, blank_lines, run_bands, c
     print(f"  overrun blocks in the run: {describe_overruns(ring, run_blocks)}")
     print(f"  overrun blocks in the slice: {len(ring.overrun_blocks())}")
     print(f"  blocks that lose data without an overrun: {describe_missed(ring)}")
-    moves = sum(1 for margin in ring.late if margin < 0)
-    print(f"  late window: smallest margin {min(ring.late)} words, {moves} windows moved")
     passing = minimum_line_clocks(stimulus, blank_lines, candidate_rows)
     print("  minimum line period (sensor clocks) " + ", ".join(f"{label} {shown(passing[label])}"
                                                            for label in MARGINS))

@@ -350,18 +350,6 @@ def test_no_overrun_at_the_specified_line_period():
 
 
 
-def test_late_window_margin_of_a_band_1_block():
-    stimulus = residency.flat_geometry(0)
-    ring = residency.schedule(stimulus, line_clocks=360, blank_lines=8, candidate_rows=V)
-    # block 41: T = 15, q_lo = 0, prepared 4 cycles after block 40's start with the writer on row 32
-    assert ring.starts[40] == 23056
-    assert ring.writer_position(23060) == (32, 1)
-    assert ring.late[1] == 128 - (128 * (32 - 15 - 31) + 1) - 120 - 1
-    assert min(ring.late) >= 0
-    ring = residency.schedule(stimulus, line_clocks=320, blank_lines=8, candidate_rows=V)
-    assert sum(1 for margin in ring.late if margin < 0) == 30
-
-
 # STIMULUS
 
 def test_texture_matches_the_32_bit_recipe():
