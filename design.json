@@ -82,15 +82,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stalls +case=roll_down +seed=1",
+      "+test=stalls +case=roll_down +seed=1 +then=held_command +then_case=held_command",
       "+test=roll +case=roll_centred +pause_row=32 +then=top_clamp +then_case=above",
       "+test=control +case=roll_up +then=stall_top +then_case=stall_top",
-      "+test=truncate +case=neighbours +then=late_slice +then_case=down_seven +then_next=up_eight",
-      "+test=stalls +case=far +seed=2",
+      "+test=truncate +case=neighbours +then=late_slice +then_case=down_eight +then_next=up_eight",
+      "+test=stalls +case=far +seed=2 +then=held_fetch +then_case=workload",
       "+test=init +case=init +then=cut_timing +then_case=cut_six +then_next=cut_five",
       "+test=overrun +case=workload +next=roll_up +last=start_down",
       "+test=registers +case=empty +then=end_order +then_case=workload",
-      "+test=sensor_reset +case=threshold +seed=3 +verilator+rand+reset+2",
+      "+test=sensor_reset +case=threshold +seed=3 +verilator+rand+reset+2 +then=void_behind_cut +then_case=workload",
       "+test=core_reset +case=workload +blocks=40 +seed=4 +verilator+rand+reset+2 +then=long_stall +then_case=workload",
       "+test=whole_slice +case=workload +blocks=40 +then=ended_stream +then_case=workload +then_blocks=40"
     ],

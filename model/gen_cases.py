@@ -34,8 +34,9 @@ CASES = {
     "cut_five": {**WORKLOAD, "seed": 18, "mx": -3, "my": -5, "start_vy": -5, "blocks": 80},
     "above": {**WORKLOAD, "seed": 37, "mx": 7, "my": -10, "start_vx": 6, "start_vy": -8, "blocks": 40},
     "stall_top": {**WORKLOAD, "seed": 19, "mx": 0, "my": -1, "start_vy": -8, "blocks": 40},
-    "down_seven": {**WORKLOAD, "seed": 20, "mx": 1, "my": 7, "start_vy": 7, "blocks": 40},
     "up_eight": {**WORKLOAD, "seed": 21, "mx": -2, "my": -8, "start_vy": -8, "blocks": 80},
+    "down_eight": {**WORKLOAD, "seed": 22, "mx": 1, "my": 8, "start_vy": 8, "blocks": 40},
+    "held_command": {**WORKLOAD, "seed": 23, "mx": 2, "my": 0, "start_vx": 2, "alpha": 252, "blocks": 120},
 }
 
 

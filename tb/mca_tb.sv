@@ -437,9 +437,17 @@ module mca_tb;
   int pause_row = -1;
   int pause_lines = 0;
 
+  // A first test can leave its slice's rows streaming in the background. A second test that needs a
+  // quiet sensor stops them at the next row with stop_rows.
+  int rows_epoch = 0;
+  int rows_senders = 0;
+
   task automatic send_rows(input case_params_t p, input int bin, input int first_row, input int last_row,
                            input bit marker, input int short_row, input int long_row = -1, input int short_count = 1);
-    for (int row = first_row; row <= last_row; row++) begin
+    int epoch;
+    epoch = rows_epoch;
+    rows_senders++;
+    for (int row = first_row; row <= last_row && epoch == rows_epoch; row++) begin
       if (row == pause_row && pause_lines > 0) begin
         $display("cycle %0d: sensor pauses for %0d line periods before row %0d", core_cycle, pause_lines, row);
         u_sensor.idle(pause_lines * p.line_clocks);
@@ -451,6 +459,12 @@ module mca_tb;
       else
         u_sensor.send_line(p, row, marker && row == 0, bin, PAIRS_PER_LINE, p.line_clocks);
     end
+    rows_senders--;
+  endtask
+
+  task automatic stop_rows();
+    rows_epoch++;
+    wait (rows_senders == 0);
   endtask
 
   task automatic send_blank(input case_params_t p);
@@ -528,15 +542,15 @@ module mca_tb;
     $display("start rule: %0d blocks written back after the writer reached their bottom rows", checked);
   endtask
 
-  // LATE WINDOWS AND OVERRUNS
-  // Block n is prepared at most PREPARE_SLACK cycles after block n - 1's start. With the DMA always
-  // ready, the first write-back beat comes at most BEAT_SLACK cycles after the tile write, and the
-  // writer counts a word at most WRITER_LAG cycles after its last pixel reached the pins. Writer
-  // positions are counted in words, 128 to a slice row.
+  // OVERRUNS FROM THE PINS' TIMING
+  // Block n is prepared no earlier than block n - 1's start. With the DMA always ready, the first
+  // write-back beat comes at most BEAT_SLACK cycles after the tile write, and the writer counts a
+  // word at most WRITER_LAG cycles after its last pixel reached the pins. Writer positions are
+  // counted in words, 128 to a slice row.
   localparam int BEAT_SLACK = 8;
-  localparam int PREPARE_SLACK = 4;
   localparam int WRITER_LAG = 16;
-  localparam int OUTCOME_UNCHANGED = 4;
+  localparam int OUTCOME_EXACT = 0;
+  localparam int OUTCOME_UNCHANGED = 1;
 
   // Position that the pins had delivered by a cycle; the writer is never further on.
   function automatic int pins_position(longint cycle);
@@ -560,33 +574,16 @@ module mca_tb;
     return 128 + ((low_word > 4) ? low_word - 4 : 0) - ((top < 0) ? (16 * -top + 4) / 5 : 0);
   endfunction
 
-  // Rows by which block n's window moves down when the block is prepared with the writer on slice
-  // row `row` with `words` written.
-  function automatic int late_move(int n, int c, int hx, int row, int words);
-    int top;
-    int excess;
-    int rows;
-    top = 16 * (n / BLOCKS_PER_BAND) + c + DY_MIN;
-    if (top < 0 || row - top - 31 < -1 || row - top - 31 > 2)
-      return 0;
-    excess = 128 * (row - top - 31) + words + 121 - warp_limit(n, c, hx);
-    rows = (excess + 127) / 128;
-    return (excess <= 0 || rows > 3 || c + rows > 8) ? 0 : rows;
-  endfunction
-
-  // What block n can come back as: bit k of `outcomes` for the block accumulated with its window
-  // k rows down, bit OUTCOME_UNCHANGED for an overrun, and bit k of `moves` for each move the
-  // late window can have made. `stay_fires` means that the warp start test certainly fires on
-  // the window at its centre, and `top_overrun` that the window certainly stays and its search
-  // reads of the top row are certainly overruns. `top_clean` rules out any such overrun.
-  task automatic predict_block(input int index, input int n, output int outcomes, output int moves,
-                               output bit stay_fires, output bit top_overrun, output bit top_clean);
+  // What block n can come back as: bit OUTCOME_EXACT for the block accumulated on its own grid and
+  // bit OUTCOME_UNCHANGED for an overrun. `warp_fires` means that the warp start test certainly
+  // fires, `top_overrun` that the search reads of the top row are certainly overruns, and
+  // `top_clean` rules out any such overrun.
+  task automatic predict_block(input int index, input int n, output int outcomes, output bit warp_fires,
+                               output bit top_overrun, output bit top_clean);
     int c;
     int hx;
     int top;
     int first_word;
-    int from;
-    int to;
     int fire;
     longint prepared;
     longint start;
@@ -603,105 +600,46 @@ module mca_tb;
     warp_early = start - BEAT_SLACK + FIRST_WRITE_CYCLES - SPECIFIED_LATENCY + 4;
     warp_late = start + FIRST_WRITE_CYCLES - SPECIFIED_LATENCY + 16;
 
-    // moves at preparation
-    from = pins_position(prepared - BEAT_SLACK - WRITER_LAG);
-    to = pins_position(prepared + PREPARE_SLACK);
-    moves = 0;
-    for (int p = from; p <= to; p++) begin
-      moves |= 1 << late_move(n, c, hx, p / 128, p % 128);
-      // A position on a row boundary is also the end of the row before.
-      if (p % 128 == 0)
-        moves |= 1 << late_move(n, c, hx, p / 128 - 1, 128);
-    end
-
-    // overruns of each window
+    fire = 128 * (top + 31) + warp_limit(n, c, hx);
     outcomes = 0;
-    top_clean = 1;
-    for (int k = 0; k < 4; k++)
-      if (moves[k]) begin
-        fire = 128 * (top + k + 31) + warp_limit(n, c + k, hx);
-        if (pins_position(warp_late) >= fire)
-          outcomes |= 1 << OUTCOME_UNCHANGED;
-        if (pins_position(warp_early - WRITER_LAG) < fire)
-          outcomes |= 1 << k;
-        if (pins_position(start) > 128 * (top + k + 32) + first_word)
-          top_clean = 0;
-      end
-    stay_fires = pins_position(warp_early - WRITER_LAG) >= 128 * (top + 31) + warp_limit(n, c, hx);
-    top_overrun = moves == 1 && from > 128 * (top + 32) + first_word;
+    if (pins_position(warp_late) >= fire)
+      outcomes |= 1 << OUTCOME_UNCHANGED;
+    if (pins_position(warp_early - WRITER_LAG) < fire)
+      outcomes |= 1 << OUTCOME_EXACT;
+    warp_fires = !outcomes[OUTCOME_EXACT];
+    top_overrun = pins_position(prepared - BEAT_SLACK - WRITER_LAG) > 128 * (top + 32) + first_word;
+    top_clean = pins_position(start) <= 128 * (top + 32) + first_word;
   endtask
 
-  // LATE-WINDOW TILES
-  // Each tile of the watched INIT slice is compared beat by beat with its result at the start
-  // vector and one row lower, blended with either row of its left neighbour, and with its start
-  // tile. A neighbour written back unchanged may have sat at either row.
-  int           watch_plan = -1;
-  case_params_t watch_case;
-  int           watch_beats = 0;
-  int           tile_rows [2 * BLOCKS_PER_BAND];     // rows moved down, -1 for a tile written back unchanged
-  bit           row_match [2][2];                    // by its own rows moved and its left neighbour's
-  bit           start_match;
-
-  // One beat of an INIT tile whose block sits `own` rows below the start vector, blended with a
-  // left neighbour `left` rows below it.
-  function automatic logic [63:0] blended_init_beat(case_params_t p, int tile, int beat, int own, int left);
-    logic [63:0] word;
-    int j;
-    int position;
-    int row;
-    int fraction;
-    int column;
-    int pixel;
-    word = '0;
-    for (int k = 0; k < 4; k++) begin
-      j = 4 * (beat % 4) + k;
-      position = 32 * (16 * (tile / BLOCKS_PER_BAND) + beat / 4 + clamp(p.start_vy, -8, 8) + own)
-               - (own - left) * (32 - ((2 * j + 17 < 32) ? 2 * j + 17 : 32));
-      row = position >>> 5;
-      fraction = position & 31;
-      column = clamp(16 * (tile % BLOCKS_PER_BAND) + j + clamp(p.start_vx, -64, 64), 0, 639);
-      pixel = (32 * (slice_pixel(p, clamp(row, 0, 511), column) * (32 - fraction)
-                     + slice_pixel(p, clamp(row + 1, 0, 511), column) * fraction) + 512) >> 10;
-      word[16 * k +: 16] = 16'(pixel << 4);
-    end
-    return word;
+  function automatic string outcome_text(int outcomes);
+    if (outcomes[OUTCOME_EXACT] && outcomes[OUTCOME_UNCHANGED])
+      return "exact or unchanged";
+    if (outcomes[OUTCOME_EXACT])
+      return "exact";
+    if (outcomes[OUTCOME_UNCHANGED])
+      return "unchanged";
+    return "neither";
   endfunction
 
-  always @(posedge core_clk) begin
-    int tile;
-    int beat;
-    int lowest;
-    if (watch_plan >= 0 && u_dma.powered_up && dma_wr_valid === 1 && dma_wr_ready === 1 &&
-        watch_beats < 2 * BLOCKS_PER_BAND * BEATS_PER_TILE && u_dma.open_slice() >= 0 &&
-        u_dma.open_slice() == u_dma.slice_of_plan(watch_plan)) begin
-      tile = watch_beats / BEATS_PER_TILE;
-      beat = watch_beats % BEATS_PER_TILE;
-      lowest = clamp(watch_case.start_vy, -8, 8) + 1;
-      if (beat == 0) begin
-        start_match = 1;
-        foreach (row_match[own, left])
-          row_match[own][left] = (own == 0 || lowest <= 8) &&
-                                 ((tile % BLOCKS_PER_BAND == 0) ? left == own :
-                                  (tile_rows[tile - 1] < 0 || tile_rows[tile - 1] == left));
-      end
-      foreach (row_match[own, left])
-        if (row_match[own][left])
-          row_match[own][left] = dma_wr_data === blended_init_beat(watch_case, tile, beat, own, left);
-      start_match &= dma_wr_data === start_beat(watch_case, tile, beat);
-      if (beat == BEATS_PER_TILE - 1) begin
-        if (start_match)
-          tile_rows[tile] = -1;
-        else if (row_match[0][0] || row_match[0][1])
-          tile_rows[tile] = 0;
-        else if (row_match[1][0] || row_match[1][1])
-          tile_rows[tile] = 1;
-        else
-          fail($sformatf("tile %0d (bx %0d, by %0d) of the late-window slice is neither its INIT result with vertical vector %0d or %0d nor unchanged",
-                         tile, tile % BLOCKS_PER_BAND, tile / BLOCKS_PER_BAND, lowest - 1, lowest));
-      end
-      watch_beats++;
+  // Band 1 of a timed slice against what the overrun rules allow from the pins' timing, and band 0
+  // with no tile unchanged.
+  task automatic check_outcomes(input int index);
+    int outcomes;
+    bit warp_fires;
+    bit top_overrun;
+    bit top_clean;
+    int outcome;
+    for (int n = 0; n < BLOCKS_PER_BAND; n++)
+      if (u_dma.tile_unchanged[n])
+        fail($sformatf("tile %0d of band 0 came back unchanged", n));
+    for (int n = BLOCKS_PER_BAND; n < 2 * BLOCKS_PER_BAND; n++) begin
+      predict_block(index, n, outcomes, warp_fires, top_overrun, top_clean);
+      outcome = u_dma.tile_unchanged[n] ? OUTCOME_UNCHANGED : OUTCOME_EXACT;
+      if (!outcomes[outcome])
+        fail($sformatf("block %0d came back %s, but the overrun rules allow only %s", n, outcome_text(1 << outcome),
+                       outcome_text(outcomes)));
     end
-  end
+  endtask
 
   // WAITING FOR TILES
   task automatic wait_tiles(input int plan, input int tiles, input longint limit, input string what);
@@ -1127,23 +1065,19 @@ module mca_tb;
   // TEST: OVERRUN
   // Each part sends the first rows of a slice with some rows short, so that the later rows come
   // early, and then stops the sensor, so that band 2 never gets its bottom window row. Band 0 must
-  // be exact with OVERRUN clear.
-  // Part 1: the workload with rows 42 and 43 short and rows up to 48 = g(T) + 32 of band 1. The
-  // late window moves the last blocks of band 1 one row down, where the workload's vector is still
-  // a candidate, so every tile is exact and OVERRUN stays clear. At least one of them must have
-  // moved where its own window would have met the warp start test.
+  // be exact with OVERRUN clear, each tile of band 1 exact or unchanged as the pins' timing allows,
+  // and PROGRESS must count exactly the unchanged tiles.
+  // Part 1: the workload with rows 42 and 43 short and rows up to 48 = g(T) + 32 of band 1. At
+  // least one of the last blocks of band 1 must certainly have met the warp start test.
   // Between the parts, a slice whose row 16, the bottom window row of band 0, carries 8 pairs:
   // 3 words are enough for blocks 0 to 12 and not for block 13, which needs 6, so exactly 13
   // blocks start before the next marker truncates the slice.
-  // Part 2: an INIT slice of the next case at the start vector (0, 7), whose windows can move one
-  // row down and no further. Rows 41 to 47 and 53 are short and the rows end at 54 = g(T) + 32 of
-  // band 1. A block prepared while the writer is on row 53 keeps its window, its search reads of
-  // row 22 are done before row 54 begins, and the warp start test alone can give its overrun. The
-  // next block, prepared early on row 54, moves to row 23 and is accumulated there. Blocks
-  // prepared later would need two rows, keep their windows, and their search reads of row 22
-  // are overruns while the moved window one row lower has none. Every tile is checked against
-  // what the late window and the overrun rules allow from the pins' timing, OVERRUN is set with
-  // irq for its enable bit alone, and PROGRESS counts exactly the unchanged tiles.
+  // Part 2: an INIT slice of the next case at the start vector (0, 7). Rows 41 to 47 and 53 are
+  // short and the rows end at 54 = g(T) + 32 of band 1. A block prepared while the writer is on
+  // row 53 has its search reads of row 22 done before row 54 begins, so the warp start test alone
+  // can give its overrun. Blocks prepared later on row 54 have search reads of row 22 that are
+  // overruns. Each tile must be the INIT result or unchanged, and OVERRUN is set with irq for its
+  // enable bit alone.
   // Part 3, with +last: a case whose start vector points one row down, compared over band 0 after
   // 173 blocks, so its block 0 runs on the second chain copy. That block is prepared while the
   // writer is on row 0, and its window row 1 is slice row 1, whose ring storage still holds row 33
@@ -1152,18 +1086,7 @@ module mca_tb;
 
   // The pause, in sensor clocks, before row 53 of part 2 puts the start of row 54 about 60 core
   // cycles after a block's preparation.
-  localparam int LATE_PAUSE = 15;
-
-  function automatic string outcome_text(int outcomes);
-    string text;
-    text = "";
-    for (int k = 0; k <= OUTCOME_UNCHANGED; k++)
-      if (outcomes[k])
-        text = {text, (text == "") ? "" : " or ",
-                (k == OUTCOME_UNCHANGED) ? "unchanged" :
-                (k == 0) ? "accumulated in place" : $sformatf("accumulated %0d row%s down", k, (k > 1) ? "s" : "")};
-    return text;
-  endfunction
+  localparam int ROW_PAUSE = 15;
 
   task automatic overrun_bands(input int index, input int plan);
     int s;
@@ -1181,113 +1104,92 @@ module mca_tb;
     check_start_rule(index, 2 * BLOCKS_PER_BAND);
   endtask
 
-  task automatic absorbed_part(output int plan);
+  task automatic early_lines_part(output int plan);
     int outcomes;
-    int moves;
-    bit stay_fires;
+    bit warp_fires;
     bit top_overrun;
     bit top_clean;
-    int absorbed;
-    plan = u_dma.expect_slice(params[0].bin, 0, CHECK_EXACT, 2 * BLOCKS_PER_BAND);
+    int certain;
+    int s;
+    plan = u_dma.expect_slice(params[0].bin, 0, CHECK_EXACT_OR_UNCHANGED, 2 * BLOCKS_PER_BAND);
     u_dma.time_plan(plan);
     short_clocks = 40;
     fork
       send_rows(params[0], params[0].bin, 0, 48, 1, 42, -1, 2);
     join_none
     overrun_bands(0, plan);
+    check_outcomes(0);
 
-    absorbed = -1;
-    for (int n = BLOCKS_PER_BAND; n < 2 * BLOCKS_PER_BAND; n++) begin
-      predict_block(0, n, outcomes, moves, stay_fires, top_overrun, top_clean);
-      if ((outcomes & ~3) != 0)
-        fail($sformatf("block %0d can come back %s, so the early lines of part 1 no longer fit it", n,
-                       outcome_text(outcomes)));
-      if (moves == 2 && stay_fires && absorbed < 0)
-        absorbed = n;
+    certain = -1;
+    for (int n = BLOCKS_PER_BAND; n < 2 * BLOCKS_PER_BAND && certain < 0; n++) begin
+      predict_block(0, n, outcomes, warp_fires, top_overrun, top_clean);
+      if (warp_fires)
+        certain = n;
     end
-    if (absorbed < 0)
-      fail("no block of band 1 certainly moved where its own window would have met the warp start test");
-    $display("cycle %0d: band 1 exact, block %0d moved one row down where its own window would have overrun",
-             core_cycle, absorbed);
-    expect_no_overrun("early lines taken up by the late window");
-    check_progress(plan, 0);
+    if (certain < 0)
+      fail("no block of band 1 certainly met the warp start test after the early lines");
+    s = u_dma.slice_of_plan(plan);
+    $display("cycle %0d: %0d tiles of band 1 unchanged, from block %0d on the warp start test certainly fires",
+             core_cycle, u_dma.unchanged_tiles[s], certain);
+    expect_status_bit(STATUS_OVERRUN, 1, "early lines of part 1");
+    check_progress(plan, u_dma.unchanged_tiles[s]);
     report_latency();
   endtask
 
-  task automatic late_window_part(input int bin, output int plan);
+  task automatic warp_start_part(input int bin, output int plan);
     int outcomes;
-    int moves;
-    bit stay_fires;
+    bit warp_fires;
     bit top_overrun;
     bit top_clean;
-    int outcome;
-    int unchanged;
     int warp_alone;
-    int lowered;
     int top_read;
+    int s;
     logic [4:0] status;
-    plan = u_dma.expect_slice(bin, 1, CHECK_NONE, 0);
+    plan = u_dma.expect_slice(bin, 1, CHECK_INIT_OR_UNCHANGED, 2 * BLOCKS_PER_BAND);
     u_dma.time_plan(plan);
-    watch_case = params[1];
-    watch_beats = 0;
-    watch_plan = plan;
     short_clocks = 40;
     fork
       begin
         send_rows(params[1], bin, 0, 40, 1, -1);
         send_rows(params[1], bin, 41, 47, 0, 41, -1, 7);
         send_rows(params[1], bin, 48, 52, 0, -1);
-        u_sensor.idle(LATE_PAUSE);
+        u_sensor.idle(ROW_PAUSE);
         send_rows(params[1], bin, 53, 54, 0, 53);
       end
     join_none
     overrun_bands(1, plan);
-    watch_plan = -1;
-    for (int n = 0; n < BLOCKS_PER_BAND; n++)
-      if (tile_rows[n] != 0)
-        fail($sformatf("tile %0d of band 0 came back %s", n, (tile_rows[n] < 0) ? "unchanged" : "one row down"));
 
     // Certain search-read overruns are checked first. The warp start test fires on these blocks
     // too, so they single out a missing search-read rule only where the warp start test is
     // missing as well.
     for (int n = BLOCKS_PER_BAND; n < 2 * BLOCKS_PER_BAND; n++) begin
-      predict_block(1, n, outcomes, moves, stay_fires, top_overrun, top_clean);
-      if (top_overrun && tile_rows[n] >= 0)
-        fail($sformatf("block %0d kept its window and its search reads of row %0d overran, but it came back accumulated",
-                       n, 16 * (n / BLOCKS_PER_BAND) + case_c[1][n] + DY_MIN));
+      predict_block(1, n, outcomes, warp_fires, top_overrun, top_clean);
+      if (top_overrun && !u_dma.tile_unchanged[n])
+        fail($sformatf("the search reads of row %0d by block %0d certainly overran, but it came back accumulated",
+                       16 * (n / BLOCKS_PER_BAND) + case_c[1][n] + DY_MIN, n));
     end
+    check_outcomes(1);
 
-    unchanged = 0;
     warp_alone = -1;
-    lowered = -1;
     top_read = -1;
     for (int n = BLOCKS_PER_BAND; n < 2 * BLOCKS_PER_BAND; n++) begin
-      predict_block(1, n, outcomes, moves, stay_fires, top_overrun, top_clean);
-      outcome = (tile_rows[n] < 0) ? OUTCOME_UNCHANGED : tile_rows[n];
-      if (!outcomes[outcome])
-        fail($sformatf("block %0d came back %s, but the late window and the overrun rules allow only %s", n,
-                       outcome_text(1 << outcome), outcome_text(outcomes)));
-      if (tile_rows[n] < 0)
-        unchanged++;
-      if (outcomes == 1 << OUTCOME_UNCHANGED && moves == 1 && top_clean && warp_alone < 0)
+      predict_block(1, n, outcomes, warp_fires, top_overrun, top_clean);
+      if (warp_fires && top_clean && warp_alone < 0)
         warp_alone = n;
-      if (outcomes == 2 && lowered < 0)
-        lowered = n;
       if (top_overrun && top_read < 0)
         top_read = n;
     end
-    $display("cycle %0d: %0d tiles of band 1 unchanged, warp start test alone at block %0d, window one row down at block %0d, search reads of the top row at block %0d",
-             core_cycle, unchanged, warp_alone, lowered, top_read);
+    s = u_dma.slice_of_plan(plan);
+    $display("cycle %0d: %0d tiles of band 1 unchanged, warp start test alone at block %0d, search reads of the top row at block %0d",
+             core_cycle, u_dma.unchanged_tiles[s], warp_alone, top_read);
     if (warp_alone < 0)
       fail("no block of band 1 certainly overran on the warp start test alone");
-    if (lowered < 0)
-      fail("no block of band 1 was certainly moved one row down and accumulated");
     if (top_read < 0)
-      fail("no block of band 1 certainly kept its window while its search reads of the top row overran");
+      fail("no block of band 1 certainly overran in its search reads of the top row");
     expect_status_bit(STATUS_OVERRUN, 1, "early lines");
     read_status(status);
     check_irq_each_enable(status, "OVERRUN");
-    check_progress(plan, unchanged);
+    check_progress(plan, u_dma.unchanged_tiles[s]);
     report_latency();
   endtask
 
@@ -1305,7 +1207,7 @@ module mca_tb;
       next_case = "roll_up";
     load_case(1, next_case);
 
-    // part 2: an INIT slice of the next case, one row short of the centre limit
+    // part 2: an INIT slice of the next case
     params[1].start_vy = 7;
     params[1].init = 1;
     u_dma.cases[1] = params[1];
@@ -1318,7 +1220,7 @@ module mca_tb;
     program_case(params[1], bin_b);
     write_register(REG_IRQ_ENABLE, 32'h1F);
 
-    absorbed_part(plan_a);
+    early_lines_part(plan_a);
     clear_status();
     send_blank(params[0]);
 
@@ -1342,7 +1244,7 @@ module mca_tb;
     clear_status();
     send_blank(params[0]);
 
-    late_window_part(bin_b, plan_b);
+    warp_start_part(bin_b, plan_b);
     s = u_dma.slice_of_plan(plan_m);
     if (!u_dma.ended[s] || u_dma.end_tiles[s] != 13)
       fail($sformatf("slice of 13 blocks ended %0d with %0d tiles", u_dma.ended[s], u_dma.end_tiles[s]));
@@ -2400,14 +2302,21 @@ module mca_tb;
 
   // TEST: SLICE AFTER A LATE ONE
   // Slice 0 is whole with every centre 8 rows down, so its last band waits for row 511 and runs
-  // into the next slice's rows. Slice 1, of another bin, has every centre 8 rows up, and must
-  // keep up from its first band on with no overrun.
+  // into the next slice's rows. Slice 1, of another bin, has every centre 8 rows up and starts
+  // late behind it, so blocks of its band 1 can overrun at this legal timing. Each tile of bands 0
+  // and 1 must be exact or unchanged, OVERRUN set exactly when one came back unchanged, and the
+  // blocks that overran are listed.
   task automatic test_late_slice();
     string next_case;
+    string overran;
+    string which;
     int bin_b;
     int plan_a;
     int plan_b;
     int blocks;
+    int count;
+    int bands;
+    int s;
     load_case(0, case_name);
     if (!next_arg(next_case))
       next_case = case_name;
@@ -2418,20 +2327,294 @@ module mca_tb;
     write_register(REG_IRQ_ENABLE, 32'h1F);
     blocks = blocks_to_check(1);
     plan_a = u_dma.expect_slice(params[0].bin, 0, CHECK_EXACT, blocks_to_check(0));
-    plan_b = u_dma.expect_slice(bin_b, 1, CHECK_EXACT, blocks);
-    u_dma.timed_plan = plan_b;
+    plan_b = u_dma.expect_slice(bin_b, 1, CHECK_EXACT_OR_UNCHANGED, blocks);
+    u_dma.time_plan(plan_b);
     send_rows(params[0], params[0].bin, 0, SLICE_ROWS - 1, 1, -1);
-    expect_no_overrun("slice 0");
     send_blank(params[0]);
     fork
       send_rows(params[1], bin_b, 0, 16 * (blocks / BLOCKS_PER_BAND) + 16, 1, -1);
     join_none
+
+    // Slice 1's band 1 starts after slice 0 has ended, so OVERRUN is clear here unless slice 0
+    // overran.
+    wait_end(plan_a, 40 * params[0].line_clocks, "slice 0");
+    expect_no_overrun("end of slice 0");
     wait_tiles(plan_b, blocks, slice_cycles(params[1], blocks) + 20 * 720, "slice after the late one");
-    $display("cycle %0d: %0d tiles of slice 1 checked", core_cycle, blocks);
-    expect_no_overrun("slice after the late one");
+    s = u_dma.slice_of_plan(plan_b);
+    $display("cycle %0d: %0d tiles of slice 1 checked, %0d unchanged", core_cycle, blocks, u_dma.unchanged_tiles[s]);
+
+    overran = "";
+    count = 0;
+    bands = 0;
+    for (int n = 0; n < blocks; n++)
+      if (u_dma.tile_unchanged[n]) begin
+        overran = {overran, $sformatf(" %0d", n)};
+        count++;
+        bands |= 1 << (n / BLOCKS_PER_BAND);
+      end
+    if (count != u_dma.unchanged_tiles[s])
+      fail($sformatf("%0d tiles of slice 1 marked unchanged, %0d counted", count, u_dma.unchanged_tiles[s]));
+    if (bands == 1)
+      which = "band 0";
+    else if (bands == 2)
+      which = "band 1";
+    else
+      which = "bands 0 and 1";
+    if (count == 0)
+      $display("late_slice: no block of slice 1 overran");
+    else
+      $display("late_slice: %0d block%s of %s overran:%s", count, (count > 1) ? "s" : "", which, overran);
+    expect_status_bit(STATUS_OVERRUN, count > 0, "slice after the late one");
     check_start_rule(1, blocks);
+    check_warp_rule(1, 0, blocks);
     report_latency();
-    check_progress(plan_b, 0);
+    check_progress(plan_b, count);
+    finish_pass();
+  endtask
+
+  // COMMANDS AND FIRST BEATS AT THE PINS
+  typedef struct {
+    longint cycle;
+    bit     is_end;
+    int     bin;
+    int     tiles;
+  } pin_command_t;
+
+  bit           pin_log = 0;
+  pin_command_t pin_commands [$];
+  longint       pin_first_beats [$];    // cycles in which a first beat was taken
+
+  always @(posedge core_clk)
+    if (pin_log && u_dma.powered_up) begin
+      if (dma_cmd_valid === 1 && dma_cmd_ready === 1)
+        pin_commands.push_back('{core_cycle, dma_cmd_end, int'(dma_cmd_bin), int'(dma_cmd_tiles)});
+      if (dma_rd_valid === 1 && dma_rd_first === 1 && dma_rd_ready === 1)
+        pin_first_beats.push_back(core_cycle);
+    end
+
+  function automatic bit pin_command_is(int index, longint cycle, bit is_end, int bin);
+    return index < pin_commands.size() && pin_commands[index].cycle == cycle && pin_commands[index].is_end == is_end &&
+           pin_commands[index].bin == bin && pin_commands[index].tiles == 0;
+  endfunction
+
+  function automatic string pin_command_text(int index);
+    string kind;
+    if (index >= pin_commands.size())
+      return "none";
+    kind = "start";
+    if (pin_commands[index].is_end)
+      kind = "end";
+    return $sformatf("%s bin %0d, %0d tiles in cycle %0d", kind, pin_commands[index].bin, pin_commands[index].tiles,
+                     pin_commands[index].cycle);
+  endfunction
+
+  // TEST: COMMAND CHANNEL HELD BEFORE A SLICE
+  // dma_cmd_ready stays low for HELD_COMMAND_CYCLES from the marker of a slice whose texture moved
+  // by the start vector, so band 0 starts about 21 line periods late and the last blocks of band 1
+  // find the writer near their top window rows. Every tile of bands 0 to 2 must be exact or
+  // unchanged, and the slice stops after band 2.
+  localparam int HELD_COMMAND_CYCLES = 15508;
+
+  task automatic test_held_command();
+    case_params_t p;
+    int plan;
+    int s;
+    longint marker;
+    stop_rows();
+    load_case(0, case_name);
+    p = params[0];
+    program_case(p, p.bin);
+    write_register(REG_IRQ_ENABLE, 32'h1F);
+    plan = u_dma.expect_slice(p.bin, 0, CHECK_EXACT_OR_UNCHANGED, 3 * BLOCKS_PER_BAND);
+    u_dma.time_plan(plan);
+    u_dma.command_block = 1;
+    marker = -1;
+    fork
+      begin
+        wait (u_sensor.current_row == 0);
+        marker = core_cycle;
+        repeat (HELD_COMMAND_CYCLES)
+          @(posedge core_clk);
+        $display("cycle %0d: dma_cmd_ready released, %0d cycles after the marker", core_cycle, core_cycle - marker);
+        u_dma.command_block = 0;
+      end
+    join_none
+    fork
+      send_rows(p, p.bin, 0, 49, 1, -1);
+    join_none
+    wait_start(plan, HELD_COMMAND_CYCLES + 4 * p.line_clocks, "slice behind the held commands");
+    s = u_dma.slice_of_plan(plan);
+    if (marker < 0 || u_dma.start_cycle[s] < marker + HELD_COMMAND_CYCLES)
+      fail($sformatf("stimulus: start command taken in cycle %0d, the marker came in cycle %0d", u_dma.start_cycle[s],
+                     marker));
+    wait_tiles(plan, 3 * BLOCKS_PER_BAND, slice_cycles(p, 3 * BLOCKS_PER_BAND), "slice behind the held commands");
+
+    // band 3 waits for a row that never comes
+    repeat (4 * BLOCK_CYCLES_LIMIT)
+      @(posedge core_clk);
+    if (u_dma.written_tiles(s) != 3 * BLOCKS_PER_BAND)
+      fail("a block of band 3 was written back without its bottom window row");
+    $display("cycle %0d: bands 0 to 2 checked, %0d tiles unchanged", core_cycle, u_dma.unchanged_tiles[s]);
+    expect_status_bit(STATUS_OVERRUN, u_dma.unchanged_tiles[s] > 0, "slice behind the held commands");
+    check_start_rule(0, 3 * BLOCKS_PER_BAND);
+    check_warp_rule(0, 0, 3 * BLOCKS_PER_BAND);
+    check_progress(plan, u_dma.unchanged_tiles[s]);
+    report_latency();
+    finish_pass();
+  endtask
+
+  // TEST: FETCH HELD BEFORE BAND 2 OF AN INIT SLICE
+  // An INIT slice at the start vector (13, 2) whose fetch stream stops before tile 80 for
+  // HELD_FETCH_CYCLES, so bands 2 and 3 run late behind the writer. Every tile of bands 0 to 3 must
+  // be the INIT result or unchanged. The rows end at 81, one short of band 4's bottom window row.
+  localparam int HELD_FETCH_CYCLES = 15227;
+
+  task automatic test_held_fetch();
+    case_params_t p;
+    int plan;
+    int s;
+    stop_rows();
+    load_case(0, case_name);
+    p = params[0];
+    p.mx = 0;
+    p.my = 0;
+    p.start_vx = 13;
+    p.start_vy = 2;
+    p.init = 1;
+    params[0] = p;
+    u_dma.cases[0] = p;
+    for (int n = 0; n < 4 * BLOCKS_PER_BAND; n++) begin
+      case_hx[0][n] = p.start_vx;
+      case_c[0][n] = p.start_vy;
+    end
+    program_case(p, p.bin);
+    write_register(REG_IRQ_ENABLE, 32'h1F);
+    plan = u_dma.expect_slice(p.bin, 0, CHECK_INIT_OR_UNCHANGED, 4 * BLOCKS_PER_BAND);
+    u_dma.time_plan(plan);
+    u_dma.fetch_hold_plan = plan;
+    u_dma.fetch_hold_tile = 2 * BLOCKS_PER_BAND;
+    u_dma.fetch_hold_release = 0;
+    u_dma.fetch_hold_cycle = -1;
+    fork
+      begin
+        wait (u_dma.fetch_hold_cycle >= 0);
+        repeat (HELD_FETCH_CYCLES)
+          @(posedge core_clk);
+        $display("cycle %0d: fetch stream resumes", core_cycle);
+        u_dma.fetch_hold_release = 1;
+      end
+    join_none
+    fork
+      send_rows(p, p.bin, 0, 81, 1, -1);
+    join_none
+    wait_tiles(plan, 4 * BLOCKS_PER_BAND, HELD_FETCH_CYCLES + slice_cycles(p, 4 * BLOCKS_PER_BAND),
+               "INIT slice behind the held fetch");
+    s = u_dma.slice_of_plan(plan);
+    if (u_dma.fetch_hold_cycle < 0 || !u_dma.fetch_hold_release)
+      fail("stimulus: the fetch stream was not held before band 2");
+
+    // band 4 waits for a row that never comes
+    repeat (4 * BLOCK_CYCLES_LIMIT)
+      @(posedge core_clk);
+    if (u_dma.written_tiles(s) != 4 * BLOCKS_PER_BAND)
+      fail("a block of band 4 was written back without its bottom window row");
+    $display("cycle %0d: bands 0 to 3 checked, %0d tiles unchanged", core_cycle, u_dma.unchanged_tiles[s]);
+    expect_status_bit(STATUS_OVERRUN, u_dma.unchanged_tiles[s] > 0, "INIT slice behind the held fetch");
+    check_start_rule(0, 4 * BLOCKS_PER_BAND);
+    check_warp_rule(0, 0, 4 * BLOCKS_PER_BAND);
+    check_progress(plan, u_dma.unchanged_tiles[s]);
+    report_latency();
+    finish_pass();
+  endtask
+
+  // TEST: VOID SLICE BEHIND A CUT ONE
+  // Slice A takes its first fetch beat, and B's marker cuts it before any block starts. B takes
+  // over while dma_cmd_ready is low, and C's marker cuts B before its start command, so B is void.
+  // Once dma_cmd_ready rises, A's end, B's start, B's end and C's start are taken in cycles t to
+  // t + 4, and the DMA presents B's first beat in cycle t + 2, together with B's end command. That
+  // beat must be dropped. A's end command, with no tiles, must not end the drop, and C's band 0 is
+  // compared with the model.
+  task automatic test_void_behind_cut();
+    case_params_t p;
+    int bin_a;
+    int bin_b;
+    int plan_a;
+    int plan_b;
+    int plan_c;
+    int s;
+    int first;
+    longint a_first;
+    longint released;
+    longint t;
+    stop_rows();
+    load_case(0, case_name);
+    p = params[0];
+    bin_a = (p.bin + 3) % 10;
+    bin_b = (p.bin + 6) % 10;
+    program_case(p, p.bin);
+    program_bin(p, bin_a, p.alpha);
+    program_bin(p, bin_b, p.alpha);
+    write_register(REG_IRQ_ENABLE, 32'h1F);
+    plan_a = u_dma.expect_slice(bin_a, 0, CHECK_NONE, 0);
+    plan_b = u_dma.expect_slice(bin_b, 0, CHECK_NONE, 0);
+    plan_c = u_dma.expect_slice(p.bin, 0, CHECK_EXACT, BLOCKS_PER_BAND);
+    pin_commands.delete();
+    pin_first_beats.delete();
+    pin_log = 1;
+
+    // A, with dma_cmd_ready low from its start command on
+    fork
+      begin
+        wait_start(plan_a, 4 * p.line_clocks, "slice A");
+        u_dma.command_block = 1;
+      end
+    join_none
+    send_rows(p, bin_a, 0, 1, 1, -1);
+    send_blank(p);
+    s = u_dma.slice_of_plan(plan_a);
+    if (s < 0 || !u_dma.command_block || pin_first_beats.size() != 1 || pin_first_beats[0] <= u_dma.start_cycle[s])
+      fail("stimulus: slice A's first beat was not taken after its start command");
+    a_first = pin_first_beats[0];
+
+    // B, cut by C's marker
+    send_rows(p, bin_b, 0, 1, 1, -1);
+    send_blank(p);
+    u_dma.time_plan(plan_c);
+    fork
+      send_rows(p, p.bin, 0, 20, 1, -1);
+    join_none
+    wait (u_sensor.pair_row == 0 && u_sensor.pair_index == 0);
+    @(posedge sensor_clk);
+    repeat (40)
+      @(posedge core_clk);
+    released = core_cycle;
+    u_dma.command_block = 0;
+    repeat (40)
+      @(posedge core_clk);
+
+    first = 0;
+    while (first < pin_commands.size() && pin_commands[first].cycle < released)
+      first++;
+    t = (first < pin_commands.size()) ? pin_commands[first].cycle : -1;
+    for (int k = 0; k < 4; k++)
+      $display("command %0d after dma_cmd_ready rose: %s", k, pin_command_text(first + k));
+    if (first != 1 || !pin_command_is(first, t, 1, bin_a) || !pin_command_is(first + 1, t + 1, 0, bin_b) ||
+        !pin_command_is(first + 2, t + 2, 1, bin_b) || !pin_command_is(first + 3, t + 4, 0, p.bin))
+      fail("stimulus: the commands of A, B and C did not come in cycles t, t + 1, t + 2 and t + 4");
+    if (pin_first_beats.size() < 2 || pin_first_beats[1] != t + 2)
+      fail($sformatf("stimulus: B's first beat was not taken in cycle %0d with its end command (first beats after A's: %0d, the next in cycle %0d)",
+                     t + 2, pin_first_beats.size() - 1, (pin_first_beats.size() > 1) ? pin_first_beats[1] : -1));
+    $display("cycle %0d: A's first beat taken in cycle %0d, the commands from cycle %0d, B's first beat taken in cycle %0d",
+             core_cycle, a_first, t, pin_first_beats[1]);
+    pin_log = 0;
+
+    wait_tiles(plan_c, BLOCKS_PER_BAND, slice_cycles(p, BLOCKS_PER_BAND), "slice C");
+    $display("cycle %0d: band 0 of slice C checked", core_cycle);
+    expect_no_overrun("slice C");
+    expect_status_bit(STATUS_TRUNCATED, 1, "slices A and B");
+    check_start_rule(0, BLOCKS_PER_BAND);
+    check_progress(plan_c, 0);
+    report_latency();
     finish_pass();
   endtask
 
@@ -2506,6 +2689,9 @@ module mca_tb;
       "stall_top": test_stall_top();
       "long_stall": test_long_stall();
       "late_slice": test_late_slice();
+      "held_command": test_held_command();
+      "held_fetch": test_held_fetch();
+      "void_behind_cut": test_void_behind_cut();
       default: fail({"unknown test ", name});
     endcase
   endtask

@@ -408,6 +408,7 @@ module mca_tb_dma
     int beat;
     logic [63:0] start_value;
     logic [63:0] expected_value;
+    logic [63:0] expected_mask;
     tile = written_beats[s] / BEATS_PER_TILE;
     beat = written_beats[s] % BEATS_PER_TILE;
     if (tile >= TILES_PER_SLICE)
@@ -426,6 +427,7 @@ module mca_tb_dma
     end
     start_value = start_beat(cases[slice_case[s]], tile, beat);
     expected_value = (tile < slice_check_tiles[s]) ? expected_beat(slice_case[s], tile * BEATS_PER_TILE + beat) : '0;
+    expected_mask = '1;
     if (tile >= slice_unchanged_from[s]) begin
       if (data !== start_value)
         report_mismatch(s, tile, beat, start_value, data, "expected unchanged");
@@ -442,9 +444,13 @@ module mca_tb_dma
         if ((data & init_mask(cases[slice_case[s]], tile, beat, init_last_pairs)) !==
             (init_beat(cases[slice_case[s]], tile, beat) & init_mask(cases[slice_case[s]], tile, beat, init_last_pairs)))
           report_mismatch(s, tile, beat, init_beat(cases[slice_case[s]], tile, beat), data, "expected at the start vector");
-      CHECK_EXACT_OR_UNCHANGED:
+      CHECK_EXACT_OR_UNCHANGED, CHECK_INIT_OR_UNCHANGED:
         if (tile < slice_check_tiles[s]) begin
-          if (data !== expected_value && first_expected_miss < 0) begin
+          if (slice_mode[s] == CHECK_INIT_OR_UNCHANGED) begin
+            expected_mask = init_mask(cases[slice_case[s]], tile, beat, init_last_pairs);
+            expected_value = init_beat(cases[slice_case[s]], tile, beat);
+          end
+          if ((data & expected_mask) !== (expected_value & expected_mask) && first_expected_miss < 0) begin
             first_expected_miss = beat;
             first_expected_miss_got = data;
             first_expected_miss_want = expected_value;
@@ -453,13 +459,13 @@ module mca_tb_dma
             first_start_miss = beat;
             first_start_miss_want = start_value;
           end
-          tile_matches_expected &= (data === expected_value);
+          tile_matches_expected &= ((data & expected_mask) === (expected_value & expected_mask));
           tile_matches_start &= (data === start_value);
         end
       default: ;
     endcase
-    if (beat == BEATS_PER_TILE - 1 && slice_mode[s] == CHECK_EXACT_OR_UNCHANGED && tile < slice_check_tiles[s] &&
-        tile < slice_unchanged_from[s]) begin
+    if (beat == BEATS_PER_TILE - 1 && slice_mode[s] inside {CHECK_EXACT_OR_UNCHANGED, CHECK_INIT_OR_UNCHANGED} &&
+        tile < slice_check_tiles[s] && tile < slice_unchanged_from[s]) begin
       if (!tile_matches_expected && !tile_matches_start) begin
         $display("tile %0d is neither the expected result nor unchanged: unchanged differs first at beat %0d (start %016h)",
                  tile, first_start_miss, first_start_miss_want);

@@ -50,6 +50,7 @@ package mca_tb_pkg;
     CHECK_UNCHANGED,
     CHECK_EXACT_OR_UNCHANGED,
     CHECK_INIT,
+    CHECK_INIT_OR_UNCHANGED,
     CHECK_NONE
   } check_mode_t;
 
