@@ -54,10 +54,13 @@ SPEF := $(BUILD)/signoff/mca/parasitics
 
 # The flow's stages leave scan_en free (MCA_SCAN_EN_FREE), which the
 # sign-off and the checks must not inherit: the functional constraints hold
-# it at 0 only when the variable is unset.
+# it at 0 only when the variable is unset. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+
 signoff: $(FINAL).gds
 	status=0; \
-	env -u MCA_SCAN_EN_FREE $(SIGNOFF) run signoff/mca.toml || status=1; \
+	env -u MCA_SCAN_EN_FREE $(SIGNOFF) run signoff/mca.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-views || status=1; \
 	exit $$status

@@ -49,3 +49,44 @@ With the RTL at 105de44 and the bench at 26b947b, sign-off's bench, coverage and
 The twelve runs now take 61 s together, over sign-off's 40 s, most of it the stall over 4,096 rows (1.4 million cycles).
 The first draw with the new tests left a fifth survivor, the fetch taking any end command as the void slice's end, and ``ended_stream`` was changed to offer the cut slice's first beat between the whole slice's end command and its own, which kills it.
 In ``late_slice`` the slice before the late one has its image 7 rows down. A hand estimate with the ring timing model's functions on two flat slices, not kept in the repository, puts the moves of band 1 at one row then, where the vector stays a candidate, and the run compares the tiles with the model, but it does not check from the ports that a window moved. With the image 8 rows down the last tile of band 1 no longer matched the model at 105de44, where the same estimate gave moves of two rows.
+
+Second round: late windows removed, void slices
+-----------------------------------------------
+
+Simulation at the ports of the RTL at 105de44 with legal input showed three more faults, two of them in the mends above.
+
+* The late windows moved a block's grid off the centre rule whenever a band ran late, for instance behind a held command channel or a held fetch stream. A block that the overrun rules would have flagged was then accumulated from a grid that need not hold its motion, with OVERRUN clear. With the pair of slices at 8 rows down and then 8 rows up, block 79 came back with the vector (13, -7) while its motion (7, -8) lay outside its moved grid.
+* The fetch took every end command with no tiles as the end of a void slice. The end command of a slice that had taken its first beat but started no block therefore ended the drop of a later void slice, whose first beat then became the next slice's beat 0.
+* Without the late windows, the late slice of ``late_slice`` overruns in band 1 again.
+
+The late windows were removed from the RTL (4f5cc93), the specification, the interface and the ring timing model (fd81dd3), so every grid follows the centre rule and a late band overruns with OVERRUN set.
+The sequencer now keeps a void bit for the current and the ending slice and sends it with the slice's end command, so only a void slice's own end command ends the drop.
+We found no mend for the late slice within the ring of 32 rows and the block rate of 256 cycles. From the writer starting row 504 of the first slice to its writing row 39 of the second (which replaces band 1's top row 7) there are about 40,215 core cycles, and the 160 blocks of the first slice's bands 30 and 31 and the second slice's bands 0 and 1 need about 40,704.
+The specification (section Sensor timing) and the interface (section Sensor stream) now state this case, and it is an open fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Test
+     - On the RTL at 105de44
+     - At 4f5cc93
+   * - ``overrun``
+     - ``block 79 came back exact, but the overrun rules allow only unchanged``
+     - pass; part 1 has tile 79 unchanged, part 3 has 17 unchanged, the warp-start test alone at block 63 and search reads at block 65
+   * - ``late_slice`` (now after a slice 8 rows down)
+     - ``tile 78 is neither the expected result nor unchanged``
+     - pass; ``late_slice: 4 blocks of band 1 overran: 76 77 78 79``, each unchanged with OVERRUN and counted by PROGRESS
+   * - ``held_command`` (new)
+     - ``DMA write-back data of tile 75 beat 0`` (accumulated from a moved grid)
+     - pass; 18 tiles unchanged (blocks 30 to 39 and 72 to 79)
+   * - ``held_fetch`` (new)
+     - ``DMA write-back data of tile 120 beat 0`` (neither the INIT result nor unchanged)
+     - pass; 80 tiles unchanged (bands 2 and 3)
+   * - ``void_behind_cut`` (new)
+     - ``MISMATCH`` on tile 0 of the slice after the void one (shifted by one beat)
+     - pass; the four commands at t, t + 1, t + 2 and t + 4, and the void slice's first beat dropped
+
+Part 3 of ``overrun`` on its own was seen to fail on 105de44 only in a scratch copy with part 1's checks disabled, since the run stops at part 1's failure.
+Those runs on the old RTL were built at ``-O0`` instead of the bench's ``-O1``, and the final bench at 1532628 used the sign-off command's own build: 17 items pass, and the twelve runs take 86 s together, over sign-off's 40 s note.
+The path of ``void_behind_cut`` that fails when the stimulus does not reach its command order was not exercised.
