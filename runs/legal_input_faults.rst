@@ -88,5 +88,5 @@ The specification (section Sensor timing) and the interface (section Sensor stre
      - pass; the four commands at t, t + 1, t + 2 and t + 4, and the void slice's first beat dropped
 
 Part 3 of ``overrun`` on its own was seen to fail on 105de44 only in a scratch copy with part 1's checks disabled, since the run stops at part 1's failure.
-Those runs on the old RTL were built at ``-O0`` instead of the bench's ``-O1``, and the final bench at 1532628 used the sign-off command's own build: 17 items pass, and the twelve runs take 86 s together, over sign-off's 40 s note.
+Those runs on the old RTL were built at ``-O0`` instead of the bench's ``-O1``. In ``.ci/run`` at 1532628 the sign-off command's own build of the bench passed 17 items, with the twelve runs at 84 s together, over sign-off's 40 s note, and coverage (99.7% of lines, 99.1% of branches) and mutants (27 of 30 and 19 of 20, the same four survivors) passed.
 The path of ``void_behind_cut`` that fails when the stimulus does not reach its command order was not exercised.
