@@ -107,7 +107,82 @@ proc route_alone { nets report end_iteration args } {
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
   }
+  if { [llength $obstructions] > 0 } {
+    drop_window_violations $report
+  }
   release_nets
+}
+
+# A trunk routed inside its windows can end within spacing of a window's
+# blockage, which goes once the pass ends. Such violations, with only
+# trunks and blockages as sources and no lasting blockage (the keep-out)
+# within a micron, are moved from the report to report.window, so that a
+# pass is not repeated on them: in the ninth closing run one trunk kept the
+# same three Metal3 spacing violations against its window for eight passes.
+proc drop_window_violations { report } {
+  set block [ord::get_db_block]
+  set near [ord::microns_to_dbu 1.0]
+  set lasting {}
+  foreach obstruction [$block getObstructions] {
+    set b [$obstruction getBBox]
+    lappend lasting [list [[$b getTechLayer] getName] [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set kept {}
+  set dropped {}
+  set entry {}
+  foreach line [concat [split $text \n] [list "violation type: end"]] {
+    if { [string match "violation type:*" $line] && [llength $entry] > 0 } {
+      set body [join $entry \n]
+      set window 0
+      if { [regexp {srcs:(.*)} $body -> sources] && [string match "*obstruction:*" $sources]
+           && [regexp {bbox = \(\s*(\S+),\s*(\S+)\) - \(\s*(\S+),\s*(\S+)\) on Layer (\S+)} $body -> x0 y0 x1 y1 layer] } {
+        set window 1
+        foreach source [regexp -all -inline {\S+} $sources] {
+          if { [regexp {^net:(.*)$} $source -> name] } {
+            set net [$block findNet $name]
+            if { $net == "NULL" || [$net getNonDefaultRule] == "NULL"
+                 || [[$net getNonDefaultRule] getName] != $::grade_trunk_rule } {
+              set window 0
+            }
+          }
+        }
+        set bx0 [ord::microns_to_dbu $x0]
+        set by0 [ord::microns_to_dbu $y0]
+        set bx1 [ord::microns_to_dbu $x1]
+        set by1 [ord::microns_to_dbu $y1]
+        foreach box $lasting {
+          lassign $box name ox0 oy0 ox1 oy1
+          if { $name == $layer && $bx0 < $ox1 + $near && $bx1 > $ox0 - $near
+               && $by0 < $oy1 + $near && $by1 > $oy0 - $near } {
+            set window 0
+          }
+        }
+      }
+      if { $window } {
+        lappend dropped $body
+      } else {
+        lappend kept $body
+      }
+      set entry {}
+    }
+    if { [string trim $line] ne "" } {
+      lappend entry $line
+    }
+  }
+  set file [open $report w]
+  foreach body $kept {
+    puts $file $body
+  }
+  close $file
+  set file [open $report.window w]
+  foreach body $dropped {
+    puts $file $body
+  }
+  close $file
+  puts "TRUNK [llength $dropped] violations against window blockages only, not counted"
 }
 
 # ACCESS WINDOWS
