@@ -2,15 +2,15 @@ Rebab-MCA integration notes
 ===========================
 
 ``mca`` is the motion-compensated slice accumulator of the camera SoC, hardened as one flat IHP SG13G2 block at 115 MHz.
-It holds 58,675 placed standard cells (closing run) around eight RM_IHPSG13_1P_512x64 ring macros and two RM_IHPSG13_2P_256x32 tile macros, and it is timed for the AEC-Q100 Grade 1 overlay.
+It holds 58,718 placed standard cells (closing run) around eight RM_IHPSG13_1P_512x64 ring macros and two RM_IHPSG13_2P_256x32 tile macros, and it is timed for the AEC-Q100 Grade 1 overlay.
 These notes are for the SoC team that places the block.
 Ports, registers and protocols are in the Rebab-MCA interface, and the arithmetic and schedule in the Rebab-MCA specification.
 
-The figures and tables below are those of the eighth closing run's database (Closure, section Eighth closing run), from its final database, its sign-off report and the views written from it.
-That run is one ``make signoff`` of the RTL at 105de44, with the flow of 0bccf4d from the trunk stage on and stages up to the routing whose inputs are the same at 27a20c8.
+The figures and tables below are those of the ninth closing run's database (Closure, section Ninth closing run), from its final database, its sign-off report and the views written from it.
+That run laid out the RTL at 4f5cc93 with the flow of 4f5cc93, except for the trunk stage, whose last passes ran with the window filter of 15f9844.
 Views for the SoC are to be written with ``make views`` from the database that is handed over.
 
-The sign-off command passed every check on that database but the record of figures, which the new figures moved, and every check of the project passed (see What was run and what was not).
+The sign-off command gave SIGNOFF PASS on that database, in the run that renewed its record of figures, and every check of the project passed (see What was run and what was not).
 Figures marked "closing run" below come from it.
 
 Outline
@@ -182,7 +182,7 @@ If the SoC grid has another pitch or offset, the constants are set to it, the fi
 IR drop
 ~~~~~~~
 
-Sign-off analyses the static drop at the typical corner (1.20 V, 25 °C), with the workload power of 72.4 mW (closing run) and ideal supplies at the feed points.
+Sign-off analyses the static drop at the typical corner (1.20 V, 25 °C), with the workload power of 72.3 mW (closing run) and ideal supplies at the feed points.
 
 .. list-table::
    :header-rows: 1
@@ -193,13 +193,13 @@ Sign-off analyses the static drop at the typical corner (1.20 V, 25 °C), with t
      - Left for the SoC grid
      - Source
    * - VDD
-     - 0.52% (6.2 mV)
-     - 2.48% (about 29.8 mV)
-     - closing run (flow at 0bccf4d), sign-off ir
+     - 0.45% (5.4 mV)
+     - 2.55% (about 30.6 mV)
+     - closing run, sign-off ir
    * - VSS
-     - 0.10% (1.3 mV)
-     - 2.90% (about 34.7 mV)
-     - closing run (flow at 0bccf4d), sign-off ir
+     - 0.06% (0.7 mV)
+     - 2.94% (about 35.3 mV)
+     - closing run, sign-off ir
 
 The budget is 3% of the supply per rail (``ir_drop_pct`` in ``signoff/mca.limits.toml``).
 The static drop of the SoC grid from its supply to the feed points has to stay within the share left above.
@@ -252,7 +252,7 @@ The hand-off SDC propagates all three clocks, and the timing models carry the in
 The SoC times the block with propagated clocks and balances its clock tree against these figures.
 Min and max span the clock arrivals inside the block, and both include the grade derates (see Timing).
 
-.. list-table:: Insertion delay, rising edge, ns (closing-run timing models ``mca_slow.lib`` and ``mca_fast.lib``, flow at 0bccf4d)
+.. list-table:: Insertion delay, rising edge, ns (closing-run timing models ``mca_slow.lib`` and ``mca_fast.lib``)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -262,24 +262,24 @@ Min and max span the clock arrivals inside the block, and both include the grade
      - Fast, min
      - Fast, max
    * - ``core_clk``
-     - 1.097
-     - 3.276
-     - 0.510
-     - 1.370
+     - 1.179
+     - 3.246
+     - 0.545
+     - 1.464
    * - ``ctrl_clk``
-     - 2.777
-     - 3.207
-     - 1.260
-     - 1.462
+     - 2.644
+     - 3.056
+     - 1.208
+     - 1.399
    * - ``sensor_clk``
-     - 1.521
-     - 1.677
-     - 0.625
-     - 0.768
+     - 1.613
+     - 2.151
+     - 0.736
+     - 1.020
 
 The port budgets below count from the mean clock arrival at the registers on port paths.
 
-.. list-table:: Mean arrival at the port registers, ns (sign-off clocks, closing run, flow at 0bccf4d)
+.. list-table:: Mean arrival at the port registers, ns (sign-off clocks, closing run)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -287,18 +287,18 @@ The port budgets below count from the mean clock arrival at the registers on por
      - Slow (1.08 V, 125 °C)
      - Typical (1.20 V, 25 °C)
      - Fast (1.32 V, -40 °C)
-   * - ``core_clk`` (236 registers)
-     - 2.948
-     - 1.892
-     - 1.309
-   * - ``ctrl_clk`` (74 registers)
-     - 3.171
-     - 2.032
-     - 1.422
-   * - ``sensor_clk`` (33 registers)
-     - 1.783
-     - 1.142
-     - 0.778
+   * - ``core_clk`` (241 registers)
+     - 2.924
+     - 1.877
+     - 1.300
+   * - ``ctrl_clk`` (73 registers)
+     - 3.100
+     - 1.985
+     - 1.389
+   * - ``sensor_clk`` (32 registers)
+     - 2.004
+     - 1.302
+     - 0.898
 
 Resets
 ------
@@ -470,7 +470,7 @@ All flops of the block are scan flops (``flow/scan_insert.tcl``), stitched into 
 No chain inverts its data.
 The first stage of a synchronizer sits next to its second stage on the chain.
 
-.. list-table:: Scan chains (closing run, flow at 0bccf4d, as ``tests/scan/scan_shift.py`` traces the netlist)
+.. list-table:: Scan chains (closing run, as ``tests/scan/scan_shift.py`` traces the netlist)
    :header-rows: 1
    :widths: 12 24 16 24 24
 
@@ -506,7 +506,7 @@ The first stage of a synchronizer sits next to its second stage on the chain.
      - ``scan_out[4]``
    * - 5
      - ``core_clk``
-     - 1,096
+     - 1,097
      - ``scan_in[5]``
      - ``scan_out[5]``
    * - 6
@@ -520,7 +520,7 @@ The first stage of a synchronizer sits next to its second stage on the chain.
      - ``scan_in[7]``
      - ``scan_out[7]``
 
-The chains hold 7,442 flops in all.
+The chains hold 7,452 flops in all.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -545,29 +545,29 @@ The chains hold 7,442 flops in all.
 In the SoC, ``scan_mode`` and ``scan_en`` are tied or driven low in functional operation, as the models and ``mca.sdc`` assume.
 With ``scan_mode`` high the clock gates are open, the reset synchronizers are bypassed and the reset ports drive the flops directly.
 The three reset ports are therefore held high while the chains shift.
-The shift mode met setup and hold at all three corners in the closing run, with a worst hold slack of +0.051 ns at the fast corner.
+The shift mode met setup and hold at all three corners in the closing run, with a worst hold slack of +0.041 ns at the fast corner.
 The scan shift check of the project passed all eight chains of the closing-run netlist in simulation, with the resets held high and 100 ps from clock to output on each flop.
 No capture mode is constrained, and no test patterns or fault coverage were produced.
 
 What was run and what was not
 -----------------------------
 
-.. list-table:: Eighth closing run (flow at 0bccf4d)
+.. list-table:: Ninth closing run
    :header-rows: 1
    :widths: 28 72
 
    * - Item
      - State
    * - Sign-off
-     - 29 checks passed, 4 not applicable; the record of figures failed, since the figures moved (Closure, section Eighth closing run)
+     - SIGNOFF PASS, 29 checks passed, 5 not applicable (the record among them, since the run renewed ``runs/signoff.csv``; Closure, section Ninth closing run)
    * - Setup, slow corner, ``func``
-     - met, worst +0.313 ns (``u_search.u_array.delay_q[258]`` to an engine's ``sad[15]``)
+     - met, worst +0.326 ns (``u_search.u_array.delay_q[129]`` to an engine's ``sad[15]``)
    * - Hold, all corners and modes
-     - met, worst +0.051 ns at the fast corner
+     - met, worst +0.041 ns at the fast corner (``scan_in[4]`` to a scan pin of the search feed)
    * - Electrical, every corner and mode
-     - no slew, capacitance or fanout limit exceeded (worst slew 0.782 ns against 0.9 ns)
+     - no slew, capacitance or fanout limit exceeded (worst slew 0.824 ns against 0.9 ns)
    * - Clock slew at register pins, typical corner
-     - met, worst 56.6 ps against 150 ps
+     - met, worst 60.6 ps against 150 ps
    * - DRC
      - the main rule set of the kit (590 KLayout rules) clean in sign-off; the extra rule set (862 rules) not run on this GDS (clean on the seventh closing run's)
    * - LVS
@@ -577,12 +577,12 @@ What was run and what was not
    * - Density
      - the kit's density rules fail, since the block has no fill (below)
    * - Project checks
-     - clock slew, trunks, utilization, power sources, scan shift, four-state reset and the views check pass; all 888 clock trunks are on Metal4 and Metal5 at the doubled rule, below Metal4 only within 5 um of their pins
+     - clock slew, trunks, utilization, power sources, scan shift, four-state reset and the views check pass; all 867 clock trunks are on Metal4 and Metal5 at the doubled rule, below Metal4 only within 5 um of their pins
 
-The record of figures is open in the sign-off (above). The worst setup path has +0.313 ns, so no path lies within 0.3 ns of the period at the slow corner; the groups that did in the seventh closing run are named in Closure, section Register copies.
+The worst setup path has +0.326 ns, so no path lies within 0.3 ns of the period at the slow corner; the groups that did in the seventh closing run are named in Closure, section Register copies.
 
 The extra DRC rule set of the kit is left out of sign-off (``decks.extra_rules = false`` in ``signoff/mca.toml``), as a release run of a design over 10,000 cells does.
-It ran once on the seventh closing run's GDS, from a copy of the configuration with the extra rules on, and gave no marker on 862 rules in 2 h 33 min; it was not run on the eighth's.
+It ran once on the seventh closing run's GDS, from a copy of the configuration with the extra rules on, and gave no marker on 862 rules in 2 h 33 min; it was not run on the eighth's or the ninth's.
 
 The block has filler cells but no metal fill.
 The kit's density rules were run once on the seventh closing run's GDS, from a copy of the sign-off configuration with ``decks.density = true``, and fail as expected without fill:
@@ -597,7 +597,7 @@ The SRAMs are macros of the kit and enter the checks through the views of the ki
 DRC and LVS check their pins and the metal around them, not their inside.
 Their timing comes from the Liberty files of the kit, whose fast view is at -55 °C against -40 °C for the standard cells.
 Power and IR drop were analysed at the typical corner only, where the SRAMs count by the energies of their Liberty views and draw their current at their abstract supply pins.
-The SRAM share of the power figure (5.11 mW of 72.4 mW in the closing run) and the drop inside the macros are estimates.
+The SRAM share of the power figure (5.11 mW of 72.3 mW in the closing run) and the drop inside the macros are estimates.
 
 Hand-off views
 --------------

@@ -377,3 +377,12 @@ A record of each run's cause and fix is in the file named in the last column.
      - 0 (main rules); trunk stage 1 h 58 min, 0 trunks off Metal4; SIGNOFF FAIL on the record alone
      - 1,027,426
      - ``closure.rst``
+   * - ninth closing run: fresh clone, ``make gds`` at 4f5cc93 (late windows removed, void bit), trunk stage finished from round 2 repair 9 with the window filter (15f9844), then ``make signoff SIGNOFF_FLAGS=--record``
+     - sign-off, own checks, views
+     - +0.326
+     - 0
+     - +0.041 (fast)
+     - 0
+     - 0 (main rules); trunk stage 1 h 58 min, 0 trunks off Metal4; SIGNOFF PASS
+     - 1,030,037
+     - ``closure.rst``
